@@ -1,0 +1,53 @@
+{
+  "top": "sfn_echo",
+  "files": [
+    "rtl/sram_512x32.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sine_table.sv",
+    "rtl/prefix_adder.sv",
+    "rtl/ingest_front.sv",
+    "rtl/pilot_fifo.sv",
+    "rtl/ingest_back.sv",
+    "rtl/pilot_store.sv",
+    "rtl/signature_generator.sv",
+    "rtl/correlator_lane.sv",
+    "rtl/correlator.sv",
+    "rtl/profile_accumulator.sv",
+    "rtl/echo_extractor.sv",
+    "rtl/site_tracker.sv",
+    "rtl/report_fifo.sv",
+    "rtl/register_bank.sv",
+    "rtl/ahb_slave.sv",
+    "rtl/bist_port.sv",
+    "rtl/sfn_echo.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.68, "target_ns": 8.68},
+    {"port": "fe_clk", "period_ns": 32.552, "target_ns": 32.552},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "fe_rst_n", "active": "low", "sync": false},
+    {"port": "hresetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "sfn_echo_tb",
+    "files": ["tb/sfn_echo_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sfn_echo_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["FPGA Fault Tolerant Arithmetic Logic: A Case Study Using Parallel-Prefix Adders"]}
+}

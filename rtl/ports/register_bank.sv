@@ -1,0 +1,42 @@
+module register_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        request,             // pulse: one access from the slave
+  input  logic        request_write,
+  input  logic [9:0]  request_address,     // word address, HADDR[11:2]
+  input  logic [31:0] request_data,
+  output logic        response,            // pulse, one or more cycles after request
+  output logic [31:0] response_data,
+  output logic        enable,
+  output logic        tracker_reset,
+  output logic [5:0]  integration_length,
+  output logic [6:0]  symbol_limit,
+  output logic [7:0]  mbsfn_id,
+  output logic [39:0] mbsfn_map,
+  output logic [31:0] threshold,
+  output logic [3:0]  delay_shift,
+  output logic [4:0]  doppler_shift,
+  output logic [2:0]  iteration_max,
+  output logic [15:0] site_enable,
+  output logic [15:0][3:0] site_shift,
+  output logic [15:0][30:0] site_seed,
+  output logic [16:0][15:0] psf,
+  output logic        estimate_write,
+  output logic [3:0]  estimate_site,
+  output logic [15:0] estimate_value,
+  output logic        perf_clear,
+  output logic        overflow_flag,       // STATUS.report_overflow, to the slave's synchroniser
+  input  logic        report_overflow,
+  input  logic        stream_error,
+  input  logic        symbol_dropped,
+  input  logic        busy,
+  input  logic        bist_active,
+  input  logic [15:0] integrations_done,
+  input  logic [6:0]  integration_symbols,
+  input  logic [15:0] perf_symbol,
+  input  logic [7:0]  perf_writeback,
+  input  logic [7:0]  perf_extract,
+  input  logic [15:0][15:0] delay,
+  input  logic [15:0][15:0] doppler_estimate
+);

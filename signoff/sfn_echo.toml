@@ -1,0 +1,28 @@
+include = "signoff/sfn_echo.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/sfn_echo/1_synth.v"
+odb = "build/sfn_echo/6_final.odb"
+gds = "build/sfn_echo/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fe_rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous resets of the three domains, released through reset_sync"
