@@ -92,8 +92,8 @@ Pilot stream
 The FFT sends every symbol, reference or not, as 600 words with pilot_first on the first. The tags are read only
 with pilot_first. The block keeps the reference positions of reference symbols (specification, Subcarriers and
 reference positions) and takes the other words without using them. pilot_ready is 1 whenever the block can take a
-word, and is 0 while fe_rst_n or core_rst_n is asserted, while either side of the pilot path flushes after a reset,
-during a BIST session's flush, or while the pilot FIFO is full. In normal operation the FIFO never fills.
+word, and is 0 while fe_rst_n or core_rst_n is asserted, or while either side of the pilot path flushes after a reset,
+or while the pilot FIFO is full. During a BIST session pilot_ready stays 1, and the words are taken and dropped. In normal operation the FIFO never fills.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +101,9 @@ during a BIST session's flush, or while the pilot FIFO is full. In normal operat
    * - Case
      - Outcome
    * - short symbol (pilot_first before 600 words)
-     - the new symbol starts; the short one has fewer than 300 pilots and is dropped, STATUS.stream_error is set
-       and STREAM_ERRORS counts it
+     - the new symbol starts. A short reference symbol of a mapped subframe, taken while the block is enabled and a
+       pilot bank is free, has fewer than 300 pilots and is dropped. STATUS.stream_error is set and STREAM_ERRORS
+       counts it when the next reference tag word reaches the core side
    * - long symbol (more than 600 words)
      - words after the 600th are taken and ignored
    * - words before the first pilot_first after reset
@@ -223,7 +224,8 @@ Core side (core_clk, through the handshake):
    * - 0x078
      - PERF_SYMBOL
      - RO, write clears
-     - [15:0] worst cycles from a symbol's correlation start to its last write-back
+     - [15:0] worst cycles from a symbol's correlation start to its last write-back. A write to PERF_SYMBOL or
+       PERF_LATENCY clears both
    * - 0x07C
      - PERF_LATENCY
      - RO, write clears

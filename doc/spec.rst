@@ -148,10 +148,11 @@ and then steps them twice per pilot.
 
 With c0 = 1 - 2c(2n + 360), c1 = 1 - 2c(2n + 361) and the input word (a = I, b = Q), the stored pilot is::
 
-    y_I = (a*c0 + b*c1) >>> 1
-    y_Q = (b*c0 - a*c1) >>> 1
+    y_I = sat16((a*c0 + b*c1) >>> 1)
+    y_Q = sat16((b*c0 - a*c1) >>> 1)
 
-``>>>`` is an arithmetic shift right (floor). The result always fits 16 bits.
+``>>>`` is an arithmetic shift right (floor), and sat16 clips to -32768..32767. Only a = b = -32768 reaches the clip,
+at +32768.
 
 Correlation
 ~~~~~~~~~~~
@@ -168,8 +169,6 @@ product of the pilot (a, b) = (y_I, y_Q) is::
 
     p_I = sat16((a*C - b*S + 1024) >>> 11)
     p_Q = sat16((a*S + b*C + 1024) >>> 11)
-
-sat16 clips to -32768..32767.
 
 Signature. Site s has a 31-bit linear sequence g(i) with g(i + 31) = g(i + 3) XOR g(i), seeded from SITE_SEED[s]
 (bit i of the register is g(i)). Pilot n carries the site's QPSK symbol ((1 - 2g(2n)) + j(1 - 2g(2n + 1))) / sqrt 2.
@@ -248,7 +247,9 @@ correlator at q = phi[s][19:10]::
     z_Q = (r_Q*C - r_I*S + 1024) >>> 11
 
 z is sign-extended to 32 bits and added into the profile, modulo 2^32. With one LSB dropped after the sum and
-difference, the worst full-scale matched sum is 120 x 300 x 32,767 = 1.18e9, inside 2^31.
+difference, every term is at most 32,768 in size, so 120 symbols of 300 terms stay below 1.18e9, inside 2^31.
+Full-scale pilots matching one site at bin 0 reach 589,788,000 (120 x 300 x 16,383), since the descrambling has
+already dropped one bit.
 
 Profile store rebanking
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,7 +313,8 @@ After a copy pass, each site with its SITE_ENABLE bit set is extracted in site o
        R_Q = sat16(R_Q - ((A_Q*psf[j] + 16384) >>> 15))
 
 Timing from the last scan read (cycle S): read data at S+1, power at S+2 and S+3, argmax final at S+4, subtraction
-reads from S+5, first write-back at S+8, then writes and reads alternate on the single-port bank. The next scan
+reads from S+5, first write-back at S+8, then writes and reads alternate on the single-port bank, 36 cycles for 17
+bins. The subtraction order is the peak, the bins above it, then the bins below it. The next scan
 starts after the last write-back. PERF_LATENCY records the worst iteration latency from S to the first write-back;
 the bench prints it as ``FIGURE extract_cycles``. The limit is 10.
 
@@ -370,10 +372,11 @@ Resets
 Each domain has its own active-low reset, asserted asynchronously. core_rst_n and fe_rst_n are released through
 ``reset_sync``. hresetn is released synchronously to hclk by the AHB system, so the bus-facing flops use it as
 delivered and the slave takes an access in the first cycle after it; only its copies into the core domain pass
-through ``reset_sync``.
+through a synchronised flag.
 
 A reset clears only its own domain's flops. Its effect on another domain travels as a flag, asserted at once by the
-reset and cleared on the domain's own clock after release, which the other domain synchronises in two stages. The
+reset and cleared on the domain's own clock after release, which the other domain synchronises in two stages.
+hresetn reaches the core domain only as such a flag. The
 other side then flushes on its own clock. Toggles and FIFO pointers that cross between domains pass through four
 stages, two more than the flags, and the received flag blocks them, so a flag always lands before a pointer or
 toggle that the same reset cleared.
