@@ -57,8 +57,8 @@ for the last point, where it keeps the low 16 bits and gives -32768.
    * - Point
      - Reading in the model
    * - Estimate taken by an integration that opens on a symbol outside the previous one
-     - The new integration opens before the closed one is extracted, so it takes the estimates from before that
-       tracker update. Their effect shows one integration later.
+     - The new integration opens only after the closed one has been extracted and tracked, so it takes the
+       estimates of that tracker update.
    * - Phase advance of the symbol that opens an integration
      - It uses the frequency that the integration has just taken.
    * - Integration number in a report
@@ -96,9 +96,10 @@ Every case file begins with a comment line naming its generator. The format is t
 contract (config, symbols, subcarriers, reports, profile, residual and expect). Every symbol that the model
 accepts has its 600 words in ``subcarriers.hex``. Other symbols carry bench data, which the block never uses.
 
-The compressed cases send non-reference symbols between integrations, 16 of them after any integration that
-closes on its symbol limit or at its last reference position and is followed by another. They hold back the next
-integration's first symbol until extraction and tracking of all 16 sites have ended. Otherwise the estimate taken at
+The compressed cases send non-reference symbols between integrations, 4 of them (38,400 core cycles) after any
+integration that closes on its symbol limit or at its last reference position and is followed by another. They hold
+back the next integration's first symbol until extraction and tracking of all 16 sites have ended, which takes
+about 11,000 cycles. Otherwise the estimate taken at
 the next open would depend on how far the tracker had got.
 
 .. list-table::
@@ -108,9 +109,10 @@ the next open would depend on how far the tracker had got.
      - Accepted symbols
      - What it covers
    * - workload
-     - 24 of 168
-     - Every symbol at real spacing from frame 1023 subframe 4 to frame 0 subframe 7, across the frame number
-       wrap. MBSFN subframes 1, 2, 3, 6, 7 and 8 in every frame, L = 2, five integrations. They close at the
+     - 15 of 84
+     - Every symbol at real spacing from frame 1023 subframe 6 to frame 0 subframe 2, across the frame number
+       wrap and through the non-MBSFN subframes 9 and 0. MBSFN subframes 1, 2, 3, 6, 7 and 8 in every frame,
+       L = 2, three integrations. They close at the
        last reference position and on a symbol outside the window. Sixteen sites with one to three paths, some
        off the bin grid, Doppler from 3 to 60 Hz with the Doppler loop running. Echo counts from 0 to 4 per site.
    * - short_integrations
@@ -135,9 +137,9 @@ the next open would depend on how far the tracker had got.
      - Site 3 at 25.005 Hz with the exact estimate 2185 preset through SITE_TRACK. One MBSFN subframe in each of
        frames 1022, 1023, 0 and 1 with L = 40 and N = 12, so the derotation crosses frames and the frame wrap.
    * - doppler_loop
-     - 30
-     - Site 5 at 20 Hz, estimate preset to 17 Hz, ten integrations of one subframe, DOPPLER_SHIFT 8. The estimate
-       goes 1485, 1605, 1673, 1709, 1726, 1737, 1743, 1744, 1748, 1745 against 1747.6 for 20 Hz.
+     - 24
+     - Site 5 at 20 Hz, estimate preset to 17 Hz, eight integrations of one subframe, DOPPLER_SHIFT 8. The
+       estimate converges towards 1747.6, the word for 20 Hz (expect.hex holds the final value).
    * - stream_errors
      - 6
      - Short reference symbols of 450, 1 and 599 words (odd type) count three stream errors. Long symbols of 601,

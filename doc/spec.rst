@@ -230,7 +230,10 @@ with a symbol limit N (INT_CONFIG, 0 for none), fewer than N symbols are already
 - before a symbol that does not belong to it, which then opens the next integration.
 
 The first symbol of an integration writes its terms without adding. After the last write-back of an integration,
-the copy pass runs and the correlator's next start waits for it.
+the copy pass runs and the correlator's next start waits for it. A new integration opens only after extraction and
+tracking of the previous one have ended, so the estimates that it takes are always those of the last closed
+integration. The wait is at most about 11,000 cycles, for 16 sites of four iterations, and it falls in the gap
+between the reference symbols of an integration boundary.
 
 Doppler derotation
 ~~~~~~~~~~~~~~~~~~

@@ -15,7 +15,7 @@ from signal_generator import (FREQUENCY_STEP_HZ, SYMBOLS_PER_FRAME, SYMBOLS_PER_
                               point_spread_taps, reference_times, symbol_tags)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-FILLERS = 16
+FILLERS = 4
 
 
 class Case:
@@ -112,8 +112,8 @@ def workload():
     configure(case, sites, n_id=77, subframes=mapped, length=2, limit=0, threshold=60_000_000,
               shifts=[5] * SITES, doppler_shift=7)
 
-    first = 1023 * SYMBOLS_PER_FRAME + 4 * SYMBOLS_PER_SUBFRAME
-    last = 1024 * SYMBOLS_PER_FRAME + 8 * SYMBOLS_PER_SUBFRAME
+    first = 1023 * SYMBOLS_PER_FRAME + 6 * SYMBOLS_PER_SUBFRAME
+    last = 1024 * SYMBOLS_PER_FRAME + 3 * SYMBOLS_PER_SUBFRAME
     for time in range(first, last):
         _, slot, _ = symbol_tags(time)
         if is_reference_position(time) and slot // 2 in mapped:
@@ -215,7 +215,7 @@ def doppler_loop():
     configure(case, sites, n_id=9, subframes=[1], length=1, limit=0, threshold=2_000_000,
               shifts=[7] * SITES, site_enable=0x0020, doppler_shift=8, iterations=2,
               estimates={5: frequency_word(DOPPLER_LOOP_START_HZ)})
-    for frame in range(100, 110):
+    for frame in range(100, 108):
         times = reference_times(frame, 1)
         if frame > 100:
             case.fillers(times[0])

@@ -429,11 +429,9 @@ class SfnEcho:
             inside = (subframe - current.subframe) % SUBFRAMES < current.length
             below_limit = current.limit == 0 or current.symbols < current.limit
             if not (inside and below_limit):
-                # The next integration opens with this symbol, before the closed one reaches the tracker, so
-                # it takes the estimates as they were.
-                opening_estimates = list(self.estimate)
+                # The next integration opens with this symbol once the closed one has been tracked.
                 self.close()
-                self.open(subframe, opening_estimates)
+                self.open(subframe, list(self.estimate))
         else:
             self.open(subframe, list(self.estimate))
         current = self.integration

@@ -135,16 +135,20 @@ module integration_control (
             if (open && !member) begin
               state <= COPY_WAIT;
             end else if (!open) begin
-              state         <= ADVANCE;
-              open          <= 1'b1;
-              open_subframe <= symbol_subframe;
-              open_length   <= integration_length;
-              open_limit    <= symbol_limit;
-              symbol_count  <= 7'd1;
-              first_symbol  <= 1'b1;
-              close_after   <= symbol_limit == 7'd1 || (symbol_last_position && integration_length == 6'd1);
-              time_valid    <= 1'b1;
-              previous_time <= symbol_time;
+              // An integration opens only once the tracking of the previous one has ended, so that the
+              // estimates it takes never depend on how far extraction has got.
+              if (!extract_busy) begin
+                state         <= ADVANCE;
+                open          <= 1'b1;
+                open_subframe <= symbol_subframe;
+                open_length   <= integration_length;
+                open_limit    <= symbol_limit;
+                symbol_count  <= 7'd1;
+                first_symbol  <= 1'b1;
+                close_after   <= symbol_limit == 7'd1 || (symbol_last_position && integration_length == 6'd1);
+                time_valid    <= 1'b1;
+                previous_time <= symbol_time;
+              end
             end else begin
               state         <= ADVANCE;
               symbol_count  <= symbol_count + 7'd1;
@@ -201,8 +205,8 @@ module integration_control (
   end
 
   // DATAPATH COMMANDS
-  assign estimate_load      = state == MEASURE && !open && !halt;
-  assign advance_start      = state == MEASURE && (!open || member) && !halt;
+  assign estimate_load      = state == MEASURE && !open && !extract_busy && !halt;
+  assign advance_start      = state == MEASURE && ((!open && !extract_busy) || (open && member)) && !halt;
   assign copy_start         = state == COPY_WAIT && !extract_busy && !halt;
   assign accepting          = state == RUN;
   assign busy               = open;

@@ -308,16 +308,20 @@ module register_bank (
   end
 
   // RESPONSE
-  // The read data is held until the next request, since the slave samples it after the acknowledge crosses.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response <= 1'b0;
-      response_data <= 32'd0;
     end else begin
       response <= request;
-      if (request) begin
-        response_data <= read_value;
-      end
+    end
+  end
+
+  // The read data is held until the next request, since the slave samples it after the acknowledge crosses.
+  // It has no reset, so that a core reset landing while a finished acknowledge is still crossing cannot clear
+  // the data that the slave is about to return.
+  always_ff @(posedge clk) begin
+    if (request) begin
+      response_data <= read_value;
     end
   end
 

@@ -209,7 +209,8 @@ module sfn_echo (
   // Clearing CTRL.enable abandons the integration in every unit behind the pilot store, as a BIST session does.
   // ingest_back takes the enable and the session apart, since it drops symbols differently for each.
   assign abort = bist_session || !enable;
-  assign extract_busy = extractor_busy || tracker_busy;
+  // site_done covers the cycle between the extractor going idle and the tracker taking its last site
+  assign extract_busy = extractor_busy || tracker_busy || site_done;
   assign busy = accumulator_busy || extract_busy;
 
   // PILOT INGEST
