@@ -143,7 +143,8 @@ the next open would depend on how far the tracker had got.
    * - stream_errors
      - 6
      - Short reference symbols of 450, 1 and 599 words (odd type) count three stream errors. Long symbols of 601,
-       700 and 1000 words are accepted. INT_CONFIG is written with L = 0, which is clamped to 1.
+       700 and 1000 words are accepted. L = 7, so the three subframes form one integration that closes at the
+       last reference position of subframe 6.
    * - fifo_full
      - 6
      - Sixteen enabled sites and two integrations while software reads nothing until the end. Five records (30

@@ -230,7 +230,7 @@ def stream_errors():
     sites = {site: Site(seeds[site], [ChannelPath(float(10 + 30 * site), random_gain(case.rng, 1000))])
              for site in range(4)}
     generator = SignalGenerator(sites, n_id=64, noise=200, data_level=3000, rng=case.rng)
-    configure(case, sites, n_id=64, subframes=list(range(10)), length=0, limit=0, threshold=4_000_000,
+    configure(case, sites, n_id=64, subframes=list(range(10)), length=7, limit=0, threshold=4_000_000,
               shifts=[5] * SITES, site_enable=0x000F)
     frame = 40
     first, second, third = reference_times(frame, 0)

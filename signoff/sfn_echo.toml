@@ -26,3 +26,12 @@ scheme = "reset"
 from = ["core_rst_n", "fe_rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous resets of the three domains, released through reset_sync"
+
+# Clock, reset and test ports, which the specification's port entries leave out: driven like the
+# other inputs, with the BIST budget of the core clock for the scan ports.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_2"
+load_ff = 10

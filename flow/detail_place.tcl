@@ -1,0 +1,40 @@
+source $::env(SFN_ROOT)/flow/load.tcl
+
+read_db $build/3_1_global.odb
+read_constraints
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/3_2_detail.odb
+write_def $build/3_2_detail.def
+
+# TIMING
+# Clocks are ideal until the tree is built; the SDC carries the derates and the uncertainty.
+estimate_parasitics -placement
+report_design_area
+set report $build/3_2_detail_timing.txt
+file delete $report
+
+foreach clock {core_clk fe_clk hclk} {
+  set paths [find_timing_paths -path_group $clock -corner slow -group_path_count 100000 -slack_max 0.0]
+  set total 0.0
+  foreach path $paths {
+    set total [expr {$total + [$path slack]}]
+  }
+  set worst [find_timing_paths -path_group $clock -corner slow]
+  set slack [expr {[llength $worst] ? [format %.3f [sta::time_sta_ui [[lindex $worst 0] slack]]] : "none"}]
+  puts "timing: $clock slow WNS $slack ns TNS [format %.3f [sta::time_sta_ui $total]] ns, [llength $paths] failing endpoints"
+  report_checks -path_group $clock -corner slow -group_path_count 5 -format end >> $report
+}
+
+report_checks -path_group core_clk -corner slow -path_delay max -fields {slew cap fanout} >> $report
+report_checks -corner fast -path_delay min -group_path_count 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# PICTURE
+save_image -resolution 1.0 $build/3_2_detail.png

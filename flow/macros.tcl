@@ -1,0 +1,96 @@
+source $::env(SFN_ROOT)/flow/load.tcl
+
+read_db $build/2_1_floorplan.odb
+read_constraints
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set memories [find_memories]
+
+# Snap a length in microns to the manufacturing grid, in database units.
+proc grid {microns} {
+  set step [expr {[[ord::get_db_tech] getManufacturingGrid]}]
+  set units [expr {round($microns * $::micron)}]
+  return [expr {$units - $units % $step}]
+}
+
+set channel [grid 130]
+set gap [grid 40]
+set acc_width [[[dict get $memories accumulator 0] getMaster] getWidth]
+set acc_height [[[dict get $memories accumulator 0] getMaster] getHeight]
+set bank_width [[[dict get $memories residual 0] getMaster] getWidth]
+set bank_height [[[dict get $memories residual 0] getMaster] getHeight]
+
+# ACCUMULATOR
+# Banks 0 and 1 sit flush with the top edge, pins down; banks 2 and 3 face them across the logic channel.
+set left [expr {[$core xMin] + [grid 60]}]
+set top_row [expr {[$core yMax] - $acc_height}]
+set bottom_row [expr {$top_row - $channel - $acc_height}]
+foreach {bank column y orient} [list 0 0 $top_row R0 1 1 $top_row R0 2 0 $bottom_row MX 3 1 $bottom_row MX] {
+  set x [expr {$left + $column * ($acc_width + $gap)}]
+  place_macro -macro_name [[dict get $memories accumulator $bank] getName] \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] -orientation $orient -exact
+}
+set acc_bottom $bottom_row
+
+# RESIDUAL
+# Banks 2 and 3 sit flush with the bottom edge, pins up; banks 0 and 1 face them from above.
+set right [expr {[$core xMax] - 2 * $bank_width - $gap}]
+set bottom_row [$core yMin]
+set top_row [expr {$bottom_row + $bank_height + $channel}]
+foreach {bank column y orient} [list 0 0 $top_row R0 1 1 $top_row R0 2 0 $bottom_row MX 3 1 $bottom_row MX] {
+  set x [expr {$right + $column * ($bank_width + $gap)}]
+  place_macro -macro_name [[dict get $memories residual $bank] getName] \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] -orientation $orient -exact
+}
+
+# PILOT STORE
+# Both banks sit flush with the west edge, midway between the bottom edge and the accumulator, pins facing each other.
+set middle [expr {([$core yMin] + $acc_bottom) / 2}]
+set bottom_row [grid [expr {double($middle - $channel / 2 - $bank_height) / $micron}]]
+set top_row [expr {$bottom_row + $bank_height + $channel}]
+foreach {bank y orient} [list 0 $top_row R0 1 $bottom_row MX] {
+  place_macro -macro_name [[dict get $memories pilot $bank] getName] \
+    -location [list [expr {double([$core xMin]) / $micron}] [expr {double($y) / $micron}]] -orientation $orient -exact
+}
+
+foreach inst [memory_instances $memories] {
+  $inst setPlacementStatus FIRM
+}
+
+# CHANNEL MOUTHS
+# Soft blockages keep global placement out of the gaps between neighbouring banks and out of the first 40 um of each
+# logic channel. Filled with cells, these mouths overflow in global routing.
+proc box {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc soft_blockage {x1 y1 x2 y2} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x1 $y1 $x2 $y2]
+  $blockage setSoft
+}
+foreach {role left right} {accumulator 0 1 accumulator 2 3 residual 0 1 residual 2 3} {
+  lassign [box [dict get $memories $role $left]] x1 y1 x2 y2
+  lassign [box [dict get $memories $role $right]] u1 v1 u2 v2
+  soft_blockage $x2 $y1 $u1 $y2
+}
+foreach {role upper lower} {accumulator {0 1} {2 3} residual {0 1} {2 3} pilot 0 1} {
+  lassign [box [dict get $memories $role [lindex $upper 0]]] west channel_top
+  lassign [box [dict get $memories $role [lindex $lower end]]] - - east channel_bottom
+  if {$west > [$core xMin]} {
+    soft_blockage $west $channel_bottom [expr {$west + $gap}] $channel_top
+  }
+  if {$east < [$core xMax]} {
+    soft_blockage [expr {$east - $gap}] $channel_bottom $east $channel_top
+  }
+}
+
+# ROWS
+# Row pieces under 14 um beside a macro are dropped: no tap or strap serves them.
+cut_rows -row_min_width 14
+
+# PINS
+source $::env(SFN_ROOT)/flow/pins.tcl
+
+write_db $build/2_2_macros.odb
