@@ -213,9 +213,11 @@ accumulator in the 32 cycles that follow, whether or not another pass starts. Th
 each in the site order 0, 4, 8, 12, 1, 5, 9, 13, 2, 6, 10, 14, 3, 7, 11, 15, so the bank (site / 4) is the drain
 cycle mod 4 and one update per cycle never meets a single-port bank twice.
 
-A symbol's correlation takes about 19,200 cycles plus the fill of the lane pipeline and the last drain and write-back,
-about 19,260 in all. The bench prints the worst value of a run as ``FIGURE symbol_cycles``, read from PERF_SYMBOL.
-It must stay within the 38,400 cycles between reference symbols.
+A symbol's correlation takes 19,200 cycles plus the fill of the lane pipeline and the last drain and write-back,
+19,244 in the bench's workload run. The bench prints the worst value of a run as ``FIGURE symbol_cycles``, read
+from PERF_SYMBOL. It must stay within the 38,400 cycles between reference symbols. The phase advance of about 290
+cycles before the start, and at an integration boundary the copy pass and the wait for tracking, come on top and
+also fit in that gap.
 
 Integration
 ~~~~~~~~~~~
