@@ -82,7 +82,8 @@ withdrawn-check:
 	sed 's/ if shape not in WITHDRAWN//' $(SFN_ROOT)/scripts/memory_list.py > $(SFN_BUILD)/withdrawn/unfiltered.py
 	! cmp -s $(SFN_ROOT)/scripts/memory_list.py $(SFN_BUILD)/withdrawn/unfiltered.py
 	! python3 $(SFN_ROOT)/tests/withdrawn_macro/check.py --work $(SFN_BUILD)/withdrawn/unfiltered \
-	  --memory-script $(SFN_BUILD)/withdrawn/unfiltered.py $(SFN_RTL)
+	  --memory-script $(SFN_BUILD)/withdrawn/unfiltered.py $(SFN_RTL) > $(SFN_BUILD)/withdrawn/unfiltered.log 2>&1
+	@echo "withdrawn-check: without the filter the check fails, as it must (withdrawn/unfiltered.log)"
 
 clean-flow:
 	rm -rf $(SFN_BUILD)
