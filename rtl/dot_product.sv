@@ -82,15 +82,19 @@ module dot_product #(
   // A negative row is the inverted multiple, and its +1 sits in the free low bits of the next
   // row of the same product. The two last ones join the constant in the extra row.
   row_t [ROWS-1:0] partial;
+  row_t            first_row;              // Icarus takes no bit select of partial[2*i]
+  row_t            second_row;
 
   always_comb begin
     for (int i = 0; i < DIGITS; i++) begin
-      partial[2*i] = row_t'(booth_field(first, first_bits[2*i+2 -: 3], first_negative[i])) << (2 * i);
-      partial[2*i+1] = row_t'(booth_field(second, second_bits[2*i+2 -: 3], second_negative[i])) << (2 * i);
+      first_row = row_t'(booth_field(first, first_bits[2*i+2 -: 3], first_negative[i])) << (2 * i);
+      second_row = row_t'(booth_field(second, second_bits[2*i+2 -: 3], second_negative[i])) << (2 * i);
       if (i > 0) begin
-        partial[2*i][2*i-2] = first_negative[i-1];
-        partial[2*i+1][2*i-2] = second_negative[i-1];
+        first_row[2*i-2] = first_negative[i-1];
+        second_row[2*i-2] = second_negative[i-1];
       end
+      partial[2*i] = first_row;
+      partial[2*i+1] = second_row;
     end
     partial[ROWS-1] = OFFSET;
     partial[ROWS-1][13] = first_negative[DIGITS-1] & second_negative[DIGITS-1];

@@ -176,7 +176,7 @@ module integration_control (
 
           RUN: begin
             if (symbol_written) begin
-              state <= close_after ? COPY_WAIT : IDLE;
+              state <= state_type'(close_after ? COPY_WAIT : IDLE);
             end
           end
 

@@ -51,16 +51,20 @@ module product_sum (
   // PARTIAL PRODUCTS
   // The +1 of a negated digit sits in the free bit below the next row of its product.
   logic [15:0][WIDTH-1:0] rows;
+  logic [WIDTH-1:0]       first_row;      // Icarus takes no bit select of rows[2 * digit]
+  logic [WIDTH-1:0]       second_row;
 
   always_comb begin
     rows = '0;
     for (int digit = 0; digit < 7; digit++) begin
-      rows[2 * digit]     = WIDTH'(booth_field(first_multiplicand, first_negative[digit], first_single[digit], first_double[digit])) << (2 * digit);
-      rows[2 * digit + 1] = WIDTH'(booth_field(second_multiplicand, second_negative[digit], second_single[digit], second_double[digit])) << (2 * digit);
-    end
-    for (int digit = 1; digit < 7; digit++) begin
-      rows[2 * digit][2 * digit - 2]     = first_negative[digit - 1];
-      rows[2 * digit + 1][2 * digit - 2] = second_negative[digit - 1];
+      first_row  = WIDTH'(booth_field(first_multiplicand, first_negative[digit], first_single[digit], first_double[digit])) << (2 * digit);
+      second_row = WIDTH'(booth_field(second_multiplicand, second_negative[digit], second_single[digit], second_double[digit])) << (2 * digit);
+      if (digit > 0) begin
+        first_row[2 * digit - 2]  = first_negative[digit - 1];
+        second_row[2 * digit - 2] = second_negative[digit - 1];
+      end
+      rows[2 * digit]     = first_row;
+      rows[2 * digit + 1] = second_row;
     end
     rows[0][WIDTH-1:26] = SIGN_CONSTANT;
     rows[14][10]        = 1'b1;

@@ -337,12 +337,12 @@ module profile_accumulator (
   logic [31:0] sum_i;
   logic [31:0] sum_q;
 
+  // The bank word is taken whole, because Icarus takes no part select of read_data[bank].
   always_comb begin
     profile_i = '0;
     profile_q = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      profile_i = profile_i | ({32{add_select[bank]}} & read_data[bank][31:0]);
-      profile_q = profile_q | ({32{add_select[bank]}} & read_data[bank][63:32]);
+      {profile_q, profile_i} = {profile_q, profile_i} | ({64{add_select[bank]}} & read_data[bank]);
     end
   end
 

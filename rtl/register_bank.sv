@@ -189,12 +189,14 @@ module register_bank (
     .q       (site_shift[15:8])
   );
 
+  // Each genvar is cast to the width of its address field, because Icarus 13 otherwise rejects the word select
+  // on the q port of the same instance.
   for (genvar s = 0; s < 16; s++) begin : g_site_seed
     gated_register #(.WIDTH(31)) u_word (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .load    (write && site_seed_word && request_address[3:0] == s),
+      .load    (write && site_seed_word && request_address[3:0] == 4'(s)),
       .d       (request_data[30:0]),
       .q       (site_seed[s])
     );
@@ -205,7 +207,7 @@ module register_bank (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .load    (write && psf_word && request_address[4:0] == j),
+      .load    (write && psf_word && request_address[4:0] == 5'(j)),
       .d       (request_data[15:0]),
       .q       (psf[j])
     );

@@ -29,24 +29,25 @@ module sine_table (
     quarter_entry = 12'((total * 2048 + (64'd1 << (FRACTION - 1))) >>> FRACTION);
   endfunction
 
-  function automatic logic [256:0][11:0] quarter_table();
+  // Icarus takes no parameter of packed array type, so the tables are flat vectors of 12-bit entries.
+  function automatic logic [257*12-1:0] quarter_table();
     for (int k = 0; k <= 256; k++) begin
-      quarter_table[k] = quarter_entry(longint'(k));
+      quarter_table[12*k +: 12] = quarter_entry(longint'(k));
     end
   endfunction
 
-  localparam logic [256:0][11:0] QUARTER = quarter_table();
+  localparam logic [257*12-1:0] QUARTER = quarter_table();
 
   // The first half of the table gives the sine of the angle folded into the first octant, the
   // second half read backwards its cosine.
-  function automatic logic [128:0][11:0] octant_table(input bit upper);
+  function automatic logic [129*12-1:0] octant_table(input bit upper);
     for (int k = 0; k <= 128; k++) begin
-      octant_table[k] = upper ? QUARTER[256-k] : QUARTER[k];
+      octant_table[12*k +: 12] = upper ? QUARTER[12*(256-k) +: 12] : QUARTER[12*k +: 12];
     end
   endfunction
 
-  localparam logic [128:0][11:0] OCTANT_SINE = octant_table(1'b0);
-  localparam logic [128:0][11:0] OCTANT_COSINE = octant_table(1'b1);
+  localparam logic [129*12-1:0] OCTANT_SINE = octant_table(1'b0);
+  localparam logic [129*12-1:0] OCTANT_COSINE = octant_table(1'b1);
 
   // FOLDING
 
@@ -60,8 +61,8 @@ module sine_table (
   logic        cosine_negative;
 
   assign folded = phase[7] ? 8'd128 - {1'b0, phase[6:0]} : {1'b0, phase[6:0]};
-  assign octant_sine = OCTANT_SINE[folded];
-  assign octant_cosine = OCTANT_COSINE[folded];
+  assign octant_sine = OCTANT_SINE[12*folded +: 12];
+  assign octant_cosine = OCTANT_COSINE[12*folded +: 12];
 
   assign swap = phase[8] ^ phase[7];
   assign sine_magnitude = swap ? octant_cosine : octant_sine;
