@@ -1,6 +1,6 @@
 source $::env(SFN_ROOT)/flow/load.tcl
 
-read_db $build/3_1_global.odb
+read_db $build/3_2_stitch.odb
 read_constraints
 
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
 source $::env(SFN_ROOT)/flow/load.tcl
 
-read_db $build/3_1_global.odb
+read_db $build/3_2_stitch.odb
 read_constraints
 
 # DETAILED PLACEMENT
@@ -10,14 +10,14 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $build/3_2_detail.odb
-write_def $build/3_2_detail.def
+write_db $build/3_3_detail.odb
+write_def $build/3_3_detail.def
 
 # TIMING
 # Clocks are ideal until the tree is built; the SDC carries the derates and the uncertainty.
 estimate_parasitics -placement
 report_design_area
-set report $build/3_2_detail_timing.txt
+set report $build/3_3_detail_timing.txt
 file delete $report
 
 foreach clock {core_clk fe_clk hclk} {
@@ -37,4 +37,4 @@ report_checks -corner fast -path_delay min -group_path_count 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # PICTURE
-save_image -resolution 1.0 $build/3_2_detail.png
+save_image -resolution 1.0 $build/3_3_detail.png

@@ -3,6 +3,8 @@ SFN_BUILD ?= $(SFN_ROOT)/build/sfn_echo
 SFN_RTL ?= $(sort $(wildcard $(SFN_ROOT)/rtl/*.sv))
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 6
+# Detailed routing is the longest stage and runs alone, so it takes more threads.
+ROUTE_CORES := 10
 
 export SFN_ROOT SFN_BUILD FLOW_HOME NUM_CORES
 
@@ -12,11 +14,14 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/sfn_echo/base
 SDC := $(SFN_ROOT)/constraints/func.sdc $(SFN_ROOT)/constraints/sfn_echo.sdc
 STAGE_TIME = /usr/bin/time -f "$(notdir $@) %e s" -a -o $(SFN_BUILD)/times.txt
 
-.PHONY: synth floorplan place ci-flow floorplan-check withdrawn-check clean-flow FORCE
+.PHONY: synth floorplan place cts route final ci-flow floorplan-check withdrawn-check clean-flow FORCE
 
 synth: $(SFN_BUILD)/1_synth.v
 floorplan: $(SFN_BUILD)/2_4_grid.odb
-place: $(SFN_BUILD)/3_2_detail.odb
+place: $(SFN_BUILD)/3_3_detail.odb
+cts: $(SFN_BUILD)/4_3_repair.odb
+route: $(SFN_BUILD)/5_2_route.odb
+final: $(SFN_BUILD)/6_final.gds
 
 # INPUT CONTENT
 # A stage's stamp changes only when the content of its inputs changes, so an edit that restores a file redoes nothing.
@@ -33,7 +38,14 @@ INPUTS_macros = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/macros.tcl $(S
 INPUTS_scan = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/scan.tcl
 INPUTS_grid = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/grid.tcl
 INPUTS_global = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/global_place.tcl $(SFN_ROOT)/flow/pins.tcl
+INPUTS_stitch = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/scan_stitch.tcl
 INPUTS_detail = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/detail_place.tcl
+INPUTS_cts = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/cts.tcl
+INPUTS_macro_clock = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/macro_clock.tcl
+INPUTS_repair = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/repair.tcl
+INPUTS_global_route = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/global_route.tcl
+INPUTS_detail_route = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/detail_route.tcl
+INPUTS_final = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/final.tcl
 
 # MEMORY LIST
 $(SFN_BUILD)/memory.mk $(SFN_BUILD)/memory.tcl &: FORCE
@@ -65,16 +77,54 @@ $(SFN_BUILD)/2_4_grid.odb: $(SFN_BUILD)/2_3_scan.odb $(SFN_BUILD)/inputs/grid.sh
 $(SFN_BUILD)/3_1_global.odb: $(SFN_BUILD)/2_4_grid.odb $(SFN_BUILD)/inputs/global.sha
 	$(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/3_1_global.log $(SFN_ROOT)/flow/global_place.tcl
 
-$(SFN_BUILD)/3_2_detail.odb: $(SFN_BUILD)/3_1_global.odb $(SFN_BUILD)/inputs/detail.sha
-	QT_QPA_PLATFORM=offscreen $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/3_2_detail.log $(SFN_ROOT)/flow/detail_place.tcl
+# Scan chains are stitched by location once the cells have their places.
+$(SFN_BUILD)/3_2_stitch.odb: $(SFN_BUILD)/3_1_global.odb $(SFN_BUILD)/inputs/stitch.sha
+	$(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/3_2_stitch.log $(SFN_ROOT)/flow/scan_stitch.tcl
+
+$(SFN_BUILD)/3_3_detail.odb: $(SFN_BUILD)/3_2_stitch.odb $(SFN_BUILD)/inputs/detail.sha
+	QT_QPA_PLATFORM=offscreen $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/3_3_detail.log $(SFN_ROOT)/flow/detail_place.tcl
+
+# CLOCK TREE
+$(SFN_BUILD)/4_1_cts.odb: $(SFN_BUILD)/3_3_detail.odb $(SFN_BUILD)/inputs/cts.sha
+	$(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/4_1_cts.log $(SFN_ROOT)/flow/cts.tcl
+
+$(SFN_BUILD)/4_2_macro_clock.odb: $(SFN_BUILD)/4_1_cts.odb $(SFN_BUILD)/inputs/macro_clock.sha
+	$(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/4_2_macro_clock.log $(SFN_ROOT)/flow/macro_clock.tcl
+
+$(SFN_BUILD)/4_3_repair.odb: $(SFN_BUILD)/4_2_macro_clock.odb $(SFN_BUILD)/inputs/repair.sha
+	$(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/4_3_repair.log $(SFN_ROOT)/flow/repair.tcl
+
+# ROUTING
+$(SFN_BUILD)/5_1_grt.odb: $(SFN_BUILD)/4_3_repair.odb $(SFN_BUILD)/inputs/global_route.sha
+	$(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/5_1_grt.log $(SFN_ROOT)/flow/global_route.tcl
+
+$(SFN_BUILD)/5_2_route.odb: $(SFN_BUILD)/5_1_grt.odb $(SFN_BUILD)/inputs/detail_route.sha
+	$(STAGE_TIME) openroad -no_init -threads $(ROUTE_CORES) -exit -log $(SFN_BUILD)/5_2_route.log $(SFN_ROOT)/flow/detail_route.tcl
+
+# FINAL VIEWS
+$(SFN_BUILD)/6_final.odb $(SFN_BUILD)/6_final.def $(SFN_BUILD)/6_final.v &: $(SFN_BUILD)/5_2_route.odb $(SFN_BUILD)/inputs/final.sha
+	QT_QPA_PLATFORM=offscreen $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/6_final.log $(SFN_ROOT)/flow/final.tcl
+
+# The layout technology names its LEFs relative to the DEF's folder, so it is made there.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+memory_list = $(shell sed -n 's/^$(1) = //p' $(SFN_BUILD)/memory.mk)
+$(SFN_BUILD)/6_final.gds: $(SFN_BUILD)/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(SFN_BUILD)/klayout.lyt --reference-dir $(SFN_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call memory_list,MEMORY_LEF)
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  $(STAGE_TIME) klayout -zz -rd design_name=sfn_echo -rd in_def=$(SFN_BUILD)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(call memory_list,MEMORY_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(SFN_BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SFN_BUILD)/6_gds.log 2>&1
 
 # CHECKS
-ci-flow: $(SFN_BUILD)/3_1_global.odb
+ci-flow: $(SFN_BUILD)/3_2_stitch.odb
 	$(OPENROAD) -log $(SFN_BUILD)/ci_checks.log $(SFN_ROOT)/flow/ci_checks.tcl
 
-floorplan-check: $(SFN_BUILD)/3_2_detail.odb
+floorplan-check: $(SFN_BUILD)/3_3_detail.odb
 	openroad -python -exit $(SFN_ROOT)/checks/floorplan_check.py \
-	  --floorplan $(SFN_BUILD)/2_1_floorplan.odb --placed $(SFN_BUILD)/3_2_detail.odb
+	  --floorplan $(SFN_BUILD)/2_1_floorplan.odb --placed $(SFN_BUILD)/3_3_detail.odb
 
 # The check must also fail once the filter is taken out of the memory list.
 withdrawn-check:

@@ -11,7 +11,11 @@ set south_low [expr {([$pin_core xMin] + 10 * $pin_micron) / double($pin_micron)
 set south_high [expr {([[[dict get $pin_memories residual 2] getBBox] xMin] - 40 * $pin_micron) / double($pin_micron)}]
 
 set west_pins [get_ports {pilot_* fe_clk fe_rst_n}]
-set south_pins [get_ports {ahb_* irq hclk hresetn bist_* core_clk core_rst_n test_mode scan_*}]
+set south_pins [get_ports {ahb_* irq hclk hresetn bist_* core_rst_n test_mode scan_*}]
 set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$west_high
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_low-$south_high
+
+# The core clock enters below the middle of the core, where its tree has its root, so that the wire from the pin is short.
+set clock_middle [expr {([$pin_core xMin] + [$pin_core xMax]) / 2.0 / $pin_micron}]
+set_io_pin_constraint -pin_names [get_ports core_clk] -region bottom:[expr {$clock_middle - 20}]-[expr {$clock_middle + 20}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1.5

@@ -1,0 +1,136 @@
+source $::env(SFN_ROOT)/flow/load.tcl
+
+read_db $build/4_1_cts.odb
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# MACRO CLOCK BRANCH
+# The SRAMs of each role hang on a branch of their own from the buffered clock pin: a tap beside the pin, a driver at
+# the centre of their clock pins and a buffer beside each pin, with repeaters on the long wires. A chain of buffers ahead of the driver then
+# sets the group's arrival to the register mean less the lead.
+set lead 0.80
+sta::worst_slack_cmd max
+set register_mean [mean_clock_arrival core_clk slow]
+set target [expr {$register_mean - $lead}]
+set tap [[[$block findInst clock_input_buffer_core_clk] findITerm X] getNet]
+puts "macro clock: register mean [format %.3f $register_mean] ns at slow, macro target [format %.3f $target] ns"
+
+set driver_master [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+
+proc new_buffer {master name x y input output} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  return $buffer
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Mean slow arrival at the group's macro clock pins, in ns.
+proc group_arrival {group} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [get_pins -of_objects [get_nets "macro_clock_${group}_*"] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "A_CLK"} {
+      continue
+    }
+    set seen [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $seen core_clk slow]} {
+      error "macro clock: no core_clk arrival at [get_full_name $pin] ($seen, [get_property $pin arrival_max_rise])"
+    }
+    lappend times [expr {1e9 * [dict get $seen core_clk slow]}]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Each group's tap buffer stands beside the clock input buffer, so that the register tree's root net takes only its
+# input pin and not the long wire to the group.
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+lassign [[$block findInst clock_input_buffer_core_clk] getLocation] tap_x tap_y
+
+set groups [find_memories]
+set centers [dict create]
+dict for {group banks} $groups {
+  set sum_x 0
+  set sum_y 0
+  dict for {bank inst} $banks {
+    lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center_x [expr {$sum_x / [dict size $banks]}]
+  set center_y [expr {$sum_y / [dict size $banks]}]
+  dict set centers $group [list $center_x $center_y]
+  set trunk [new_clock_net "macro_clock_${group}_trunk"]
+  set chain_input [new_clock_net "macro_clock_${group}_tap"]
+  new_buffer $driver_master "macro_clock_${group}_driver" $center_x $center_y $chain_input $trunk
+  new_buffer $tap_master "macro_clock_${group}_tap_buffer" $tap_x $tap_y $tap $chain_input
+  dict for {bank inst} $banks {
+    set clock_pin [$inst findITerm A_CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    set branch [new_clock_net "macro_clock_${group}_$bank"]
+    new_buffer $leaf_master "macro_clock_${group}_leaf_$bank" $x [expr {$y - 10 * $micron}] $trunk $branch
+    $clock_pin connect $branch
+  }
+}
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 400
+
+# Delay chain ahead of each driver, sized from the arrival without it.
+set stage_delay 0.09
+dict for {group banks} $groups {
+  lassign [dict get $centers $group] center_x center_y
+  set driver_pin [[$block findInst "macro_clock_${group}_driver"] findITerm A]
+  set arrival [group_arrival $group]
+  set stages [expr {max(0, int(round(($target - $arrival) / $stage_delay)))}]
+  for {set stage 0} {1} {incr stage} {
+    if {$stage >= $stages} {
+      set arrival [group_arrival $group]
+      if {$arrival + $stage_delay / 2 >= $target} {
+        break
+      }
+    }
+    set previous [$driver_pin getNet]
+    set next [new_clock_net "macro_clock_${group}_delay_$stage"]
+    $driver_pin disconnect
+    new_buffer $delay_master "macro_clock_${group}_delay_buffer_$stage" $center_x $center_y $previous $next
+    $driver_pin connect $next
+  }
+  puts "macro clock: $group branch with $stage delay stages, arrival [format %.3f $arrival] ns at slow"
+}
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# MEASURED LEAD
+sta::worst_slack_cmd max
+foreach corner {slow fast} {
+  set mean [mean_clock_arrival core_clk $corner]
+  set leads {}
+  foreach pin [get_pins -of_objects [get_nets "macro_clock_*"] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "A_CLK"} {
+      continue
+    }
+    set arrival [expr {1e9 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]}]
+    lappend leads [expr {$mean - $arrival}]
+  }
+  puts "macro clock: $corner register mean [format %.3f $mean] ns, lead [format %.3f [tcl::mathfunc::min {*}$leads]] to [format %.3f [tcl::mathfunc::max {*}$leads]] ns"
+}
+
+write_db $build/4_2_macro_clock.odb

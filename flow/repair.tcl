@@ -1,0 +1,37 @@
+source $::env(SFN_ROOT)/flow/load.tcl
+
+read_db $build/4_2_macro_clock.odb
+set ::clock_tree_built 1
+read_constraints
+# The test controls stay free, so that shift paths get hold repair in the functional clocks.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+estimate_parasitics -placement
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts "$label: $corner setup [format %.3f $setup] hold [format %.3f $hold] ns"
+  }
+}
+report_slack "before repair"
+
+# DESIGN RULES
+repair_design
+
+# SETUP AND HOLD
+# Both corners are repaired in one pass; the hold margin leaves room for extraction.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+report_slack "after repair"
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_slack "legalized"
+report_design_area
+
+write_db $build/4_3_repair.odb

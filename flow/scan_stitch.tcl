@@ -1,0 +1,206 @@
+source $::env(SFN_ROOT)/flow/load.tcl
+
+read_db $build/3_1_global.odb
+read_constraints
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine through the flops in bands of the given height, alternating the direction along x.
+proc serpentine {flops band upward} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [location $inst] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row $x $inst]
+  }
+  set keyed [lsort -integer -index 0 -increasing $keyed]
+  if {!$upward} {
+    set keyed [lsort -integer -index 0 -decreasing $keyed]
+  }
+  set ordered {}
+  set rows [dict create]
+  foreach item $keyed {
+    dict lappend rows [lindex $item 0] $item
+  }
+  set forward 1
+  foreach row [dict keys $rows] {
+    set items [lsort -integer -index 1 [dict get $rows $row]]
+    if {!$forward} {
+      set items [lreverse $items]
+    }
+    foreach item $items {
+      lappend ordered [lindex $item 2]
+    }
+    set forward [expr {!$forward}]
+  }
+  return $ordered
+}
+
+# One chain of a set of flops: up the west half and down the east half, so that it starts and ends near the south edge.
+proc u_chain {flops band} {
+  set by_x [lsort -integer -index 0 [lmap inst $flops {list [lindex [location $inst] 0] $inst}]]
+  set half [expr {[llength $by_x] / 2}]
+  set west [lmap item [lrange $by_x 0 [expr {$half - 1}]] {lindex $item 1}]
+  set east [lmap item [lrange $by_x $half end] {lindex $item 1}]
+  return [concat [serpentine $west $band 1] [serpentine $east $band 0]]
+}
+
+# SCAN FLOPS BY DOMAIN
+# The chains follow the functional clocks. Every scan flop must belong to exactly one of them.
+set domain_of [dict create]
+foreach clock {core_clk fe_clk hclk} {
+  foreach cell [all_registers -clock [get_clocks $clock] -cells -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[dict exists $domain_of [$inst getName]]} {
+      error "scan: [$inst getName] is clocked by [dict get $domain_of [$inst getName]] and $clock"
+    }
+    dict set domain_of [$inst getName] $clock
+  }
+}
+set scan_flops [lmap inst [$block getInsts] {
+  expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+if {[llength $scan_flops] != [dict size $domain_of]} {
+  error "scan: [llength $scan_flops] scan flops, [dict size $domain_of] of them in a clock domain"
+}
+
+# CHAIN PLAN
+# Chains 0 to 5 take the core domain in strips of equal count from west to east, 6 the front end and 7 the bus.
+set band [expr {30 * $micron}]
+set core_flops {}
+set fe_flops {}
+set hclk_flops {}
+foreach inst $scan_flops {
+  switch [dict get $domain_of [$inst getName]] {
+    core_clk {lappend core_flops $inst}
+    fe_clk {lappend fe_flops $inst}
+    hclk {lappend hclk_flops $inst}
+  }
+}
+set core_by_x [lmap item [lsort -integer -index 0 [lmap inst $core_flops {list [lindex [location $inst] 0] $inst}]] {
+  lindex $item 1
+}]
+set strips 6
+set chains {}
+for {set strip 0} {$strip < $strips} {incr strip} {
+  set first [expr {$strip * [llength $core_by_x] / $strips}]
+  set last [expr {($strip + 1) * [llength $core_by_x] / $strips - 1}]
+  lappend chains [list core_clk [u_chain [lrange $core_by_x $first $last] $band]]
+}
+lappend chains [list fe_clk [u_chain $fe_flops $band]]
+lappend chains [list hclk [u_chain $hclk_flops $band]]
+
+# A chain must not end on a synchroniser stage, whose output would then also reach scan_out. The last plain flop of
+# the chain is moved to its end.
+proc synchroniser_stage {inst} {
+  return [regexp {(^|[./])(u_[a-z_]*sync[a-z_]*|g_[a-z_]*sync[a-z_]*)[^./]*[./]stage} [$inst getName]]
+}
+set ended {}
+foreach chain $chains {
+  lassign $chain clock flops
+  set position [expr {[llength $flops] - 1}]
+  while {$position >= 0 && [synchroniser_stage [lindex $flops $position]]} {
+    incr position -1
+  }
+  if {$position < 0} {
+    error "scan: the $clock chain holds only synchroniser stages"
+  }
+  set tail [lindex $flops $position]
+  set flops [concat [lreplace $flops $position $position] [list $tail]]
+  lappend ended [list $clock $flops]
+}
+set chains $ended
+
+# SCAN ENABLE
+# The scan enable already reaches the clock gates through its port buffer. Every scan flop joins that net, and design
+# repair then builds its tree.
+set enable_port [$block findBTerm scan_en]
+set enable_net [$enable_port getNet]
+set enable_loads [lmap iterm [$enable_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $enable_loads] == 1} {
+  set enable_net [[[lindex $enable_loads 0] getInst] findITerm X]
+  set enable_net [$enable_net getNet]
+}
+
+# STITCHING
+set chain_index 0
+set json_chains {}
+foreach chain $chains {
+  lassign $chain clock flops
+
+  # Input buffer beside the scan_in pin.
+  set in_port [$block findBTerm "scan_in\[$chain_index\]"]
+  set in_net [$in_port getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in_$chain_index"]
+    $in_port connect $in_net
+  }
+  set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain_index"]
+  $buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain_index"]
+  [$buffer findITerm X] connect $previous
+
+  foreach inst $flops {
+    [$inst findITerm SCD] connect $previous
+    [$inst findITerm SCE] connect $enable_net
+    set previous [[$inst findITerm Q] getNet]
+    if {$previous eq "NULL"} {
+      error "scan: [$inst getName] has no output net"
+    }
+  }
+
+  # The tie cell that drove scan_out before stitching gives way to an output buffer beside the pin.
+  set out_port [$block findBTerm "scan_out\[$chain_index\]"]
+  set out_net [$out_port getNet]
+  foreach iterm [$out_net getITerms] {
+    set tie [$iterm getInst]
+    if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
+      error "scan: scan_out\[$chain_index\] is driven by [[$tie getMaster] getName], not a tie cell"
+    }
+    if {![$iterm isOutputSignal]} {
+      error "scan: scan_out\[$chain_index\] also loads [$tie getName]"
+    }
+    $iterm disconnect
+    odb::dbInst_destroy $tie
+  }
+  set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain_index"]
+  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $out_net
+
+  set names [lmap inst $flops {format {"%s"} [string map {\\ \\\\} [$inst getName]]}]
+  lappend json_chains [format {{"chain": %d, "clock": "%s", "scan_in": "scan_in[%d]", "scan_out": "scan_out[%d]", "flops": [%s]}} \
+    $chain_index $clock $chain_index $chain_index [join $names ", "]]
+  puts "scan: chain $chain_index on $clock, [llength $flops] flops"
+  incr chain_index
+}
+
+set file [open $build/scan_chains.json w]
+puts $file "{\"chains\": \[\n[join $json_chains ",\n"]\n\]}"
+close $file
+
+# DESIGN REPAIR
+# The scan enable and the chain nets are new; the test controls stay free, as in the placement stage.
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_design
+global_connect
+report_design_area
+
+write_db $build/3_2_stitch.odb
+write_verilog $build/3_2_stitch.v
