@@ -1,20 +1,38 @@
 include flow/flow.mk
+include tests/xprop/xprop.mk
+include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/sfn_echo.toml
-PLACED := $(SFN_BUILD)/3_2_detail.odb
+PLACED := $(SFN_BUILD)/3_3_detail.odb
+SIGNOFF_CORES := 12
 
-.PHONY: ci model-check function early
+.PHONY: ci model-check function early signoff own-checks
 
 # CONTINUOUS INTEGRATION
-# The bench, its mutants, the flow through placement, the early sign-off run and the project's own checks.
-ci: model-check function ci-flow early withdrawn-check floorplan-check
+# The bench with coverage and mutants, the flow through placement, the early sign-off run and the project's own checks.
+ci: model-check function xprop xprop-bad ci-flow early withdrawn-check floorplan-check
 
 model-check:
 	python3 model/test_model.py
 	python3 model/generate_cases.py --check
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/function
 
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) -j $(NUM_CORES) --out build/ci/early
+
+# SIGN-OFF
+# Every stage to GDS, the full sign-off run and the project's own scripts. A failure of one does not stop the others,
+# and any failure fails the target.
+OWN_CHECKS := xprop xprop-bad withdrawn-check floorplan-check floorplan-check-routed floorplan-check-routed-bad \
+  clock-report clock-report-bad targets-check targets-check-bad
+
+signoff: $(SFN_BUILD)/6_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/sfn_echo || status=1; \
+	$(MAKE) -k own-checks CLOCK_SPEF_SLOW=$(CURDIR)/build/signoff/sfn_echo/parasitics/slow.spef \
+	  CLOCK_SPEF_FAST=$(CURDIR)/build/signoff/sfn_echo/parasitics/fast.spef || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)

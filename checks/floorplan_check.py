@@ -1,4 +1,5 @@
 import argparse
+import json
 import os
 import re
 import sys
@@ -235,21 +236,184 @@ def check_layers(block, tech, settings):
 
 
 # SCAN
-def check_scan(block):
-    flops = {}
-    for inst in block.getInsts():
-        name = inst.getMaster().getName()
-        if re.match(r"sg13g2_s?df", name):
-            flops.setdefault("scan" if name.startswith("sg13g2_sdf") else "plain", []).append(inst)
-    plain = len(flops.get("plain", []))
-    scan = flops.get("scan", [])
-    judge("scan flops", plain == 0 and len(scan) > 0, f"{len(scan)} scan flops, {plain} plain flops")
-    stitched = [inst.getName() for inst in scan
-                if inst.findITerm("SCD") is not None and inst.findITerm("SCD").getNet() is not None]
-    if not stitched:
-        print(f"NOT JUDGED scan chains: not stitched yet (no SCD input of the {len(scan)} scan flops is connected)")
+SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+PLAIN_FLOP = re.compile(r"^sg13g2_df")
+REPEATER = re.compile(r"^sg13g2_(buf|dlygate)")
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
+SYNCHRONISER = re.compile(r"sync[^.]*\.stage\\?\[")
+
+
+def output_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            return iterm.getNet()
+    return None
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    for bterm in net.getBTerms():
+        if bterm.getIoType() in ("INPUT", "INOUT"):
+            return bterm
+    return None
+
+
+# The SCD pins and scan_out ports that a net reaches through buffers and delay cells.
+def scan_successors(net):
+    found = []
+    nets = [net]
+    seen = set()
+    while nets:
+        net = nets.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if SCAN_FLOP.match(master) and iterm.getMTerm().getName() == "SCD":
+                found.append(inst)
+            elif REPEATER.match(master) and output_net(inst) is not None:
+                nets.append(output_net(inst))
+        found += [bterm.getName() for bterm in net.getBTerms()
+                  if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out[")]
+    return found
+
+
+# The ports, or the cells that stop the walk, behind a clock net through buffers, inverters and clock gates.
+def clock_sources(net, memo):
+    key = net.getId()
+    if key in memo:
+        return memo[key]
+    memo[key] = set()
+    source = driver(net)
+    if source is None:
+        found = {"no driver"}
+    elif isinstance(source, odb.dbBTerm):
+        found = {source.getName()}
     else:
-        judge("scan chains", False, f"{len(stitched)} flops are stitched, and this check does not trace chains yet")
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        if REPEATER.match(master) or master.startswith("sg13g2_inv"):
+            inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        elif CLOCK_GATE.match(master):
+            inputs = [inst.findITerm("CLK")]
+        else:
+            inputs = []
+        nets = [iterm.getNet() for iterm in inputs if iterm.getNet() is not None]
+        found = set().union(*(clock_sources(net, memo) for net in nets)) if nets else {f"{inst.getName()} ({master})"}
+    memo[key] = found
+    return found
+
+
+def enable_source(net):
+    for _ in range(64):
+        source = driver(net)
+        if source is None:
+            return "no driver"
+        if isinstance(source, odb.dbBTerm):
+            return source.getName()
+        inst = source.getInst()
+        if not REPEATER.match(inst.getMaster().getName()):
+            return f"{inst.getName()} ({inst.getMaster().getName()})"
+        net = inst.findITerm("A").getNet()
+        if net is None:
+            return f"{inst.getName()} with an open input"
+    return "a loop of buffers"
+
+
+def trace_chain(block, index):
+    port = block.findBTerm(f"scan_in[{index}]")
+    if port is None or port.getNet() is None:
+        return [], None, f"scan_in[{index}] is missing or open"
+    flops = []
+    visited = set()
+    net = port.getNet()
+    while True:
+        successors = scan_successors(net)
+        if len(successors) != 1:
+            names = [item if isinstance(item, str) else item.getName() for item in successors]
+            where = flops[-1].getName() if flops else f"scan_in[{index}]"
+            return flops, None, f"{where} reaches {len(successors)} scan inputs {names[:3]}"
+        successor = successors[0]
+        if isinstance(successor, str):
+            return flops, successor, None
+        if successor.getId() in visited:
+            return flops, None, f"loop back to {successor.getName()}"
+        visited.add(successor.getId())
+        flops.append(successor)
+        net = successor.findITerm("Q").getNet()
+        if net is None:
+            return flops, None, f"{successor.getName()} has no output net"
+
+
+def check_scan(block, plan_path):
+    masters = [(inst, inst.getMaster().getName()) for inst in block.getInsts()]
+    scan = [inst for inst, master in masters if SCAN_FLOP.match(master)]
+    plain = sum(bool(PLAIN_FLOP.match(master)) for _, master in masters)
+    judge("scan flops", plain == 0 and len(scan) > 0, f"{len(scan)} scan flops, {plain} plain flops")
+    try:
+        plan = json.loads(plan_path.read_text())["chains"]
+    except (OSError, ValueError, KeyError) as error:
+        judge("scan plan", False, f"{plan_path} can't be read: {error}")
+        return
+
+    # CHAINS
+    owner = {}
+    twice = []
+    memo = {}
+    for entry in plan:
+        index = entry["chain"]
+        flops, end, broken = trace_chain(block, index)
+        names = [inst.getName() for inst in flops]
+        problems = []
+        if broken:
+            problems.append(broken)
+        elif end != entry["scan_out"] or entry["scan_in"] != f"scan_in[{index}]":
+            problems.append(f"ends on {end}, planned {entry['scan_in']} to {entry['scan_out']}")
+        if names != entry["flops"]:
+            first = next((i for i, (a, b) in enumerate(zip(names, entry["flops"])) if a != b),
+                         min(len(names), len(entry["flops"])))
+            problems.append(f"order differs from the plan at position {first} ({len(names)} traced, "
+                            f"{len(entry['flops'])} planned)")
+        for inst in flops:
+            if inst.getName() in owner:
+                twice.append(inst.getName())
+            owner[inst.getName()] = index
+        domains = set()
+        for inst in flops:
+            clock = inst.findITerm("CLK").getNet()
+            domains |= clock_sources(clock, memo) if clock is not None else {"open"}
+        if domains != {entry["clock"]}:
+            problems.append(f"clocked from {sorted(domains)[:3]}, planned {entry['clock']}")
+        if flops and SYNCHRONISER.search(flops[-1].getName()):
+            problems.append(f"ends on the synchroniser stage {flops[-1].getName()}")
+        last = flops[-1].getName() if flops else "nothing"
+        judge(f"scan chain {index}", not problems,
+              "; ".join(problems) if problems else f"{len(flops)} flops on {entry['clock']} as planned, last {last}")
+
+    # COVERAGE
+    outside = [inst.getName() for inst in scan if inst.getName() not in owner]
+    ports = sum(1 for bterm in block.getBTerms() if bterm.getName().startswith("scan_in["))
+    judge("scan flops in exactly one chain", not outside and not twice and ports == len(plan),
+          f"{len(owner)} of {len(scan)} traced, {len(outside)} in no chain {' '.join(outside[:3])}".rstrip()
+          + f", {len(twice)} twice; {ports} scan_in ports for {len(plan)} planned chains")
+
+    # SCAN ENABLE
+    wrong = {}
+    for inst in scan:
+        enable = inst.findITerm("SCE").getNet()
+        source = enable_source(enable) if enable is not None else "open"
+        if source != "scan_en":
+            wrong.setdefault(source, []).append(inst.getName())
+    judge("scan enable", not wrong,
+          f"{sum(map(len, wrong.values()))} SCE pins not from scan_en: "
+          + ", ".join(f"{len(names)} from {source}" for source, names in list(wrong.items())[:3])
+          if wrong else f"all {len(scan)} SCE pins from scan_en")
 
 
 def main():
@@ -257,6 +421,7 @@ def main():
     parser.add_argument("--floorplan", type=Path, required=True, help="database of the floorplan stage")
     parser.add_argument("--placed", type=Path, required=True, help="placed database or DEF")
     parser.add_argument("--build", type=Path, default=Path(os.environ.get("SFN_BUILD", "build/sfn_echo")))
+    parser.add_argument("--chains", type=Path, help="chain plan; default scan_chains.json in the build folder")
     parser.add_argument("--utilization", type=float, default=0.52)
     args = parser.parse_args()
 
@@ -275,7 +440,7 @@ def main():
         check_pins(block, banks, 40)
     # The routing layers are the flow's setting, which the floorplan database carries and a DEF does not.
     check_layers(block, tech, floorplan.getChip().getBlock())
-    check_scan(block)
+    check_scan(block, args.chains or args.build / "scan_chains.json")
 
     failed = results.count(False)
     print(f"floorplan-check: {results.count(True)} passed, {failed} failed")
