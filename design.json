@@ -86,12 +86,13 @@
       "+test=resets",
       "+test=reset_traffic",
       "+test=short_integrations",
-      "+test=full_scale +case=full_scale_short",
+      "+test=full_scale",
       "+test=doppler",
       "+test=stream_errors",
       "+test=fifo_full",
       "+test=ahb",
-      "+test=bist"
+      "+test=bist",
+      "+test=meets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -48,8 +48,7 @@ is never used for a case.
 Readings of the specification
 -----------------------------
 
-Where the documents leave a choice, the model takes the reading below. The RTL makes the same choices, except
-for the last point, where it keeps the low 16 bits and gives -32768.
+Where the documents leave a choice, the model takes the reading below, and the RTL makes the same choices.
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +67,8 @@ for the last point, where it keeps the low 16 bits and gives -32768.
        An even-type symbol of 599 words has all 300 pilots and is accepted. A short symbol that the block would
        drop in any case (not a reference position, unmapped, disabled) is not counted.
    * - Descrambled pilot of (-32768, -32768)
-     - It can reach +32768, which does not fit 16 bits. The model saturates it, and the signal generator never
-       produces the input -32768.
+     - It can reach +32768, which does not fit 16 bits. The model and the RTL saturate it to +32767 (case
+       extreme_words).
 
 Running
 -------
@@ -151,7 +150,30 @@ the next open would depend on how far the tracker had got.
        words) fit and the rest are dropped, with STATUS.report_overflow set. ITER_MAX is written as 7 and clamped
        to 4.
 
-The cases take 1.8 MB in all.
+.. list-table::
+   :header-rows: 1
+
+   * - Shorter or added case
+     - What it covers
+   * - workload_brief
+     - The workload's three integrations at real spacing in 70 symbols instead of 84.
+   * - short_integrations_several_brief
+     - The closing rules of short_integrations_several with N = 3, in 9 symbols instead of 17.
+   * - full_scale_brief
+     - The full-scale signal over three subframes with a shift of 12.
+   * - doppler_wrap
+     - doppler_frames over two frames, 1023 and 0.
+   * - doppler_loop_brief
+     - doppler_loop with three integrations.
+   * - doppler_saturation
+     - Presets near both ends of the estimate range with DOPPLER_SHIFT 0, so the second update saturates.
+   * - extreme_words
+     - One symbol whose word halves are all -32768 or 32767, so the descrambling and the twiddle product clip.
+   * - meets
+     - Sixteen sites with one on-grid path each and ITER_MAX 1, so that every site takes the same extraction
+       time, for register writes timed against a tracker update.
+
+The cases take 2.8 MB in all.
 
 Doppler across frames
 ~~~~~~~~~~~~~~~~~~~~~

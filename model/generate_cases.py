@@ -270,10 +270,146 @@ def fifo_full():
     return case
 
 
+# BRIEF CASES FOR THE BENCH
+
+def workload_brief():
+    """The workload's three integrations at real spacing in 70 symbols instead of 84."""
+    case = Case("workload_brief", seed=109)
+    rng = case.rng
+    seeds = random_seeds(rng, SITES)
+    sites = {}
+    for site in range(SITES):
+        main = float(rng.integers(4, 100))
+        strength = float(rng.uniform(300, 550))
+        doppler = float(rng.choice([-1, 1]) * rng.uniform(3, 60))
+        paths = [ChannelPath(main, random_gain(rng, strength), doppler)]
+        for _ in range(int(rng.integers(0, 3))):
+            delay = main + float(rng.integers(3, 25)) + float(rng.choice([0.0, 0.5]))
+            paths.append(ChannelPath(delay, random_gain(rng, strength * rng.uniform(0.3, 0.6)), doppler))
+        sites[site] = Site(seeds[site], paths)
+    generator = SignalGenerator(sites, n_id=77, noise=300, data_level=3000, rng=rng)
+    mapped = [1, 2, 7, 8, 9]
+    configure(case, sites, n_id=77, subframes=mapped, length=2, limit=0, threshold=60_000_000,
+              shifts=[5] * SITES, doppler_shift=7)
+
+    first = 1023 * SYMBOLS_PER_FRAME + 7 * SYMBOLS_PER_SUBFRAME + 1
+    last = 1024 * SYMBOLS_PER_FRAME + 2 * SYMBOLS_PER_SUBFRAME + 11
+    for time in range(first, last):
+        _, slot, _ = symbol_tags(time)
+        if is_reference_position(time) and slot // 2 in mapped:
+            case.reference(time, generator.words(time))
+        else:
+            case.bench_data(time)
+    return case
+
+
+def short_integrations_several_brief():
+    """The closing rules of short_integrations_several with N = 3, in 9 symbols instead of 17."""
+    case = Case("short_integrations_several_brief", seed=114)
+    sites = edge_sites(case.rng)
+    generator = SignalGenerator(sites, n_id=200, noise=200, data_level=3000, rng=case.rng)
+    configure(case, sites, n_id=200, subframes=list(range(10)), length=2, limit=3, threshold=4_000_000,
+              shifts=[6] * SITES, site_enable=0x803F, delay_shift=1, iterations=3)
+    frame = 300
+    groups = [
+        reference_times(frame, 0),
+        reference_times(frame, 3)[2:] + reference_times(frame, 4)[2:],
+        reference_times(frame, 7)[:1],
+        reference_times(frame, 9)[2:] + reference_times(frame + 1, 0)[:2],
+    ]
+    for index, group in enumerate(groups):
+        if index in (1, 2):
+            case.fillers(group[0])
+        for time in group:
+            case.reference(time, generator.words(time))
+    return case
+
+
+def doppler_wrap():
+    """doppler_frames over two frames, 1023 and 0."""
+    case = Case("doppler_wrap", seed=111)
+    frequency = DOPPLER_FRAMES_WORD * FREQUENCY_STEP_HZ
+    sites = {3: doppler_site(case.rng, frequency)}
+    generator = SignalGenerator(sites, n_id=150, noise=150, data_level=3000, rng=case.rng)
+    configure(case, sites, n_id=150, subframes=[1], length=40, limit=6, threshold=2_000_000,
+              shifts=[8] * SITES, site_enable=0x0008, estimates={3: DOPPLER_FRAMES_WORD})
+    for frame in (1023, 1024):
+        for time in reference_times(frame, 1):
+            case.reference(time, generator.words(time))
+    return case
+
+
+def doppler_loop_brief():
+    """doppler_loop with three integrations."""
+    case = Case("doppler_loop_brief", seed=112)
+    sites = {5: doppler_site(case.rng, DOPPLER_LOOP_HZ)}
+    generator = SignalGenerator(sites, n_id=9, noise=150, data_level=3000, rng=case.rng)
+    configure(case, sites, n_id=9, subframes=[1], length=1, limit=0, threshold=2_000_000,
+              shifts=[7] * SITES, site_enable=0x0020, doppler_shift=8, iterations=2,
+              estimates={5: frequency_word(DOPPLER_LOOP_START_HZ)})
+    for frame in range(100, 103):
+        times = reference_times(frame, 1)
+        if frame > 100:
+            case.fillers(times[0])
+        for time in times:
+            case.reference(time, generator.words(time))
+    return case
+
+
+DOPPLER_SATURATION_WORD = 30000
+
+
+def doppler_saturation():
+    """Presets near both ends of the estimate range with DOPPLER_SHIFT 0, so the second update saturates."""
+    case = Case("doppler_saturation", seed=113)
+    seeds = random_seeds(case.rng, 2)
+    sites = {site: Site(seeds[site], [ChannelPath(float(30 + 40 * site), random_gain(case.rng, 1500))])
+             for site in range(2)}
+    generator = SignalGenerator(sites, n_id=23, noise=150, data_level=3000, rng=case.rng)
+    configure(case, sites, n_id=23, subframes=[4, 5], length=1, limit=1, threshold=2_000_000,
+              shifts=[7] * SITES, site_enable=0x0003, doppler_shift=0, iterations=1,
+              estimates={0: DOPPLER_SATURATION_WORD, 1: -DOPPLER_SATURATION_WORD})
+    first = reference_times(400, 4)[0]
+    second = reference_times(400, 5)[0]
+    case.reference(first, generator.words(first))
+    case.fillers(second)
+    case.reference(second, generator.words(second))
+    return case
+
+
+def extreme_words():
+    """One symbol whose word halves are all -32768 or 32767, so the descrambling and the twiddle product clip."""
+    case = Case("extreme_words", seed=110)
+    seeds = random_seeds(case.rng, 4)
+    sites = {site: Site(seeds[site]) for site in range(4)}
+    configure(case, sites, n_id=41, subframes=[8], length=1, limit=1, threshold=1 << 20,
+              shifts=[6] * SITES, site_enable=0x000F)
+    time = reference_times(77, 8)[1]
+    halves = case.rng.choice([-32768, -32768, 32767], size=(2, SUBCARRIERS))
+    case.reference(time, (halves[0] & 0xFFFF) | (halves[1] & 0xFFFF) << 16)
+    return case
+
+
+def meets():
+    """Sixteen sites with one on-grid path each and ITER_MAX 1, so that every site takes the same extraction time."""
+    case = Case("meets", seed=115)
+    seeds = random_seeds(case.rng, SITES)
+    sites = {site: Site(seeds[site], [ChannelPath(float(12 + 7 * site), random_gain(case.rng, 900))])
+             for site in range(SITES)}
+    generator = SignalGenerator(sites, n_id=5, noise=150, data_level=3000, rng=case.rng)
+    configure(case, sites, n_id=5, subframes=[2], length=1, limit=1, threshold=2_000_000,
+              shifts=[6] * SITES, iterations=1)
+    time = reference_times(600, 2)[0]
+    case.reference(time, generator.words(time))
+    return case
+
+
 def all_cases():
     return [workload(), short_integrations(), short_integrations_several(),
             full_scale("full_scale", subframes=40, shift=15), full_scale("full_scale_short", subframes=8, shift=13),
-            doppler_frames(), doppler_loop(), stream_errors(), fifo_full()]
+            doppler_frames(), doppler_loop(), stream_errors(), fifo_full(), workload_brief(), short_integrations_several_brief(), doppler_wrap(),
+            doppler_loop_brief(), doppler_saturation(), extreme_words(),
+            full_scale("full_scale_brief", subframes=3, shift=12), meets()]
 
 
 # MODEL RUN AND FILES

@@ -27,6 +27,13 @@ from = ["core_rst_n", "fe_rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous resets of the three domains, released through reset_sync"
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement, which connects scan_in and drives scan_out"
+
 # Clock, reset and test ports, which the specification's port entries leave out: driven like the
 # other inputs, with the BIST budget of the core clock for the scan ports.
 [[timing.port]]
@@ -35,3 +42,9 @@ input_ns = [0.0, 4.3]
 output_ns = [0.0, 4.3]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "integration_control"
+text = ["default: begin"]
+reason = "state is reset to IDLE and only ever assigned one of the seven named codes, so the eighth code never occurs"

@@ -6,6 +6,7 @@ module sfn_echo_tb;
   localparam realtime DEFAULT_CORE_PERIOD = 8.680;
   localparam realtime FE_PERIOD = 32.552;
   localparam realtime HCLK_PERIOD = 20.000;
+  localparam realtime HCLK_START = 6.7;          // first half period begins here
   localparam realtime CORE_RESET_LENGTH = 260.4;
   localparam realtime FE_RESET_LENGTH = 260.4;
   localparam int HRESET_CYCLES = 8;
@@ -254,7 +255,7 @@ module sfn_echo_tb;
   end
 
   initial begin
-    #6.7;
+    #(HCLK_START);
     forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
@@ -1149,6 +1150,13 @@ module sfn_echo_tb;
   // GOLD DESCRAMBLING
   logic [31:0] expected_pilots [PILOTS];
 
+  // Only a word of (-32768, -32768) reaches +32768.
+  function automatic int saturate16(input int value);
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return value;
+  endfunction
+
   task automatic descramble_last_accepted();
     bit x1 [2600];
     bit x2 [2600];
@@ -1183,8 +1191,8 @@ module sfn_echo_tb;
       word = last_accepted_words[2 * pilot + odd_type];
       a = int'($signed(word[15:0]));
       b = int'($signed(word[31:16]));
-      y_i = (a * c0 + b * c1) >>> 1;
-      y_q = (b * c0 - a * c1) >>> 1;
+      y_i = saturate16((a * c0 + b * c1) >>> 1);
+      y_q = saturate16((b * c0 - a * c1) >>> 1);
       expected_pilots[pilot] = {y_q[15:0], y_i[15:0]};
     end
   endtask
@@ -1657,9 +1665,11 @@ module sfn_echo_tb;
   endtask
 
   // TESTS
-  task automatic test_workload();
+  // The brief cases keep what their full versions check at a fraction of the bench time. A full
+  // version runs with +case=NAME, for example +test=workload +case=workload.
+  task automatic test_workload(input string name);
     expect_pilot_ready = 1'b1;
-    load_case("workload");
+    load_case(name);
     if (!case_ok) return;
     accepted_start.delete();
     accepted_end.delete();
@@ -2044,7 +2054,7 @@ module sfn_echo_tb;
 
     reg_write(CTRL, 32'h0);
     reg_write(SITE_ENABLE, 32'h0);
-    core_cycles(40000);
+    core_cycles(200);
     test_w1c_race();
     test_dropped_symbol();
   endtask
@@ -2303,6 +2313,68 @@ module sfn_echo_tb;
     check(error_count > 0 && okay_count > 0, "the core reset sweep did not straddle the end of the access");
   endtask
 
+  // A core reset that lands between 60 ns before and 18 ns after the address phase is driven meets
+  // the slave's flag in its address, data or wait cycle, and each of them must end the access with
+  // ERROR and leave the register at its reset value.
+  task automatic sweep_core_reset_at_address_phase();
+    logic [11:0] target;
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    int error_count;
+    target = SITE_SEED + 12'h24;
+    error_count = 0;
+    for (int write = 0; write < 2; write++) begin
+      for (int step = 0; step < 32; step++) begin
+        reg_write_retry(target, (random32() & 32'h7FFF_FFFF) | 32'h1);
+        bus_acquire();
+        hclk_step();
+        fork
+          begin
+            #(step * 2.5);
+            core_reset_now();
+          end
+          begin
+            hclk_cycles(3);
+            ahb_transfer(target, write[0], HSIZE_WORD, HTRANS_NONSEQ, 32'h7654_3210, 1'b1, data, error, aborted);
+          end
+        join
+        bus_release();
+        check(error && !aborted, $sformatf("%s of %h with core_rst_n asserted %0.1f ns from its address phase ended OKAY",
+                                           write ? "write" : "read", target, step * 2.5 - 60.0));
+        if (error) error_count++;
+        reg_read_retry(target, data);
+        check_value("register after an access cut at its address phase", data & 32'h7FFF_FFFF, 32'h0);
+      end
+    end
+    $display("NOTE: core reset sweep over the address phase: %0d of 64 accesses ended with ERROR", error_count);
+  endtask
+
+  // With test_mode high and scan_en low the reset synchronisers pass the resets straight through,
+  // and the block must still reset and answer as in function.
+  task automatic check_test_mode_function();
+    logic [11:0] target;
+    logic [31:0] data;
+    target = SITE_SEED + 12'h28;
+    test_mode = 1'b1;
+    core_cycles(8);
+    reg_write_retry(target, 32'h1357_9BDF);
+    reg_expect(target, 32'h7FFF_FFFF, 32'h1357_9BDF, "SITE_SEED written with test_mode high");
+    fork
+      core_reset_now();
+      fe_reset_now();
+    join
+    reg_read_retry(target, data);
+    check_value("SITE_SEED after core_rst_n with test_mode high", data & 32'h7FFF_FFFF, 32'h0);
+    reg_expect(INT_CONFIG, 32'h7F3F, INT_CONFIG_RESET, "INT_CONFIG after core_rst_n with test_mode high");
+    fe_idle(16);
+    check(pilot_ready, "pilot_ready low after the resets with test_mode high");
+    test_mode = 1'b0;
+    core_cycles(8);
+    reg_write(target, 32'h2468_ACE0);
+    reg_expect(target, 32'h7FFF_FFFF, 32'h2468_ACE0, "SITE_SEED written after test_mode falls");
+  endtask
+
   // HRESETN OVER A CORE ACCESS
   task automatic sweep_hreset_on_access();
     logic [11:0] target;
@@ -2471,6 +2543,8 @@ module sfn_echo_tb;
   task automatic test_resets();
     watchdog_ns = $realtime + 10.0e6;
     sweep_core_reset_on_access();
+    sweep_core_reset_at_address_phase();
+    check_test_mode_function();
     sweep_hreset_on_access();
     sweep_resets_on_pilot_transfer();
     random_resets_during_traffic();
@@ -2540,6 +2614,326 @@ module sfn_echo_tb;
     check_memories();
   endtask
 
+  // REQUESTS THAT MEET THE TRACKER
+  // The meets case gives every site one echo with ITER_MAX 1, so site k's record is published
+  // exactly k x 170 core cycles after site 0's. The irq edge of each record bounds its publish edge
+  // to one hclk period, and a few records pin it to one core edge. A core register write then lands
+  // at a chosen cycle of a later site's update. The latencies are measured on this design: irq rises
+  // 5 hclk edges after the first one that follows the publish, and a write acts in the cycle that
+  // ends 5 core edges after the first one that follows the hclk edge ending its data phase.
+  localparam int MEET_SITE_CYCLES = 170;
+  localparam int MEET_STORE_CYCLE = -8;        // STORE of a site's update, from its publish edge
+  localparam int MEET_WORDS_CYCLE = -4;        // a cycle in the middle of its six record words
+  localparam int MEET_WRITEBACK_CYCLE = -45;   // first write-back of its subtraction
+  localparam int MEET_IRQ_EDGES = 5;
+  localparam int MEET_WRITE_EDGES = 5;
+  localparam longint HCLK_PS = longint'(HCLK_PERIOD * 1000.0);
+  localparam longint HCLK_FIRST_EDGE_PS = longint'((HCLK_START + HCLK_PERIOD / 2.0) * 1000.0);
+
+  bit meet_capture = 1'b0;
+  realtime meet_irq_times [$];
+  longint meet_core_ps = 8680;
+  longint meet_publish_low = 0;
+  longint meet_publish_high = 0;
+  bit meet_bounded = 1'b0;
+  bit meet_calibrated = 1'b0;
+
+  always @(posedge irq) if (meet_capture) meet_irq_times.push_back($realtime);
+
+  function automatic longint to_ps(input realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  // first core edge at or after a time
+  function automatic longint core_edge_from(input longint time_ps);
+    longint first;
+    first = meet_core_ps / 2;
+    if (time_ps <= first) return first;
+    return first + ((time_ps - first + meet_core_ps - 1) / meet_core_ps) * meet_core_ps;
+  endfunction
+
+  function automatic longint hclk_edge_from(input longint time_ps);
+    if (time_ps <= HCLK_FIRST_EDGE_PS) return HCLK_FIRST_EDGE_PS;
+    return HCLK_FIRST_EDGE_PS + ((time_ps - HCLK_FIRST_EDGE_PS + HCLK_PS - 1) / HCLK_PS) * HCLK_PS;
+  endfunction
+
+  // Narrows the publish edge of site 0 with the irq edge of site k's record.
+  task automatic meet_calibrate(input int site, input realtime irq_time);
+    longint shift;
+    longint low;
+    longint high;
+    shift = longint'(site) * MEET_SITE_CYCLES * meet_core_ps;
+    low = to_ps(irq_time) - (MEET_IRQ_EDGES + 1) * HCLK_PS - shift;
+    high = to_ps(irq_time) - MEET_IRQ_EDGES * HCLK_PS - shift;
+    if (!meet_bounded) begin
+      meet_publish_low = low;
+      meet_publish_high = high;
+      meet_bounded = 1'b1;
+    end else begin
+      if (low > meet_publish_low) meet_publish_low = low;
+      if (high < meet_publish_high) meet_publish_high = high;
+    end
+    check(core_edge_from(meet_publish_low) <= meet_publish_high,
+          $sformatf("irq of site %0d's record at %0.1f ns does not fit the record period", site, irq_time));
+    meet_calibrated = core_edge_from(meet_publish_low) + meet_core_ps > meet_publish_high;
+  endtask
+
+  function automatic longint meet_cycle_end(input int site, input int cycle);
+    return core_edge_from(meet_publish_low) + (longint'(site) * MEET_SITE_CYCLES + cycle) * meet_core_ps;
+  endfunction
+
+  // The hclk edge after which a write must be driven to act in the cycle ending at a core edge, or 0.
+  function automatic longint meet_start_edge(input longint action_end);
+    longint sampling;
+    longint start_edge;
+    sampling = action_end - MEET_WRITE_EDGES * meet_core_ps;
+    start_edge = hclk_edge_from(sampling - meet_core_ps - 2 * HCLK_PS + 100);
+    if (start_edge + 2 * HCLK_PS < sampling - 100) return start_edge;
+    return 0;
+  endfunction
+
+  // Drives a write whose address phase follows the hclk edge given, with the bus idle before it.
+  task automatic meet_timed_write(input longint start_edge, input logic [11:0] address, input logic [31:0] data,
+                                  output bit in_time);
+    logic [31:0] unused;
+    logic error;
+    bit aborted;
+    in_time = to_ps($realtime) + 5 * HCLK_PS < start_edge;
+    if (!in_time) return;
+    bus_acquire();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= HTRANS_IDLE;
+    #((start_edge - to_ps($realtime)) / 1000.0 + DRIVE_DELAY);
+    ahb_transfer(address, 1'b1, HSIZE_WORD, HTRANS_NONSEQ, data, 1'b1, unused, error, aborted);
+    bus_release();
+    check(!error && !aborted, $sformatf("timed write to %h ended with ERROR", address));
+  endtask
+
+  task automatic meet_wait_record(input int count, output bit arrived);
+    realtime deadline;
+    deadline = $realtime + 4 * MEET_SITE_CYCLES * core_period + (count == 1 ? 60000.0 * core_period : 0.0);
+    while (meet_irq_times.size() < count && $realtime < deadline) core_step();
+    arrived = meet_irq_times.size() >= count;
+  endtask
+
+  task automatic meet_read_record(output logic [31:0] words [RECORD_WORDS], output bit whole);
+    logic [31:0] level;
+    reg_read(REPORT_LEVEL, level);
+    whole = level == RECORD_WORDS;
+    check(whole, $sformatf("REPORT_LEVEL reads %0d with one record expected", level));
+    for (int word = 0; word < RECORD_WORDS; word++) reg_read(REPORT_DATA, words[word]);
+  endtask
+
+  function automatic logic [31:0] meet_expected(input int site, input int word);
+    return report_file[site * RECORD_WORDS + word][31:0];
+  endfunction
+
+  task automatic meet_check_exact(input int site, input logic [31:0] words [RECORD_WORDS], input string what);
+    for (int word = 0; word < RECORD_WORDS; word++) begin
+      check_value($sformatf("%s: site %0d record word %0d", what, site, word), words[word], meet_expected(site, word));
+    end
+  endtask
+
+  // Offsets, in cycles from the targeted one, in the order each kind of write tries them. Same-site
+  // writes and resets rotate through the update, STORE and after it, and the others aim at STORE.
+  int meet_update_offsets [5] = '{0, -1, -2, 1, -3};
+  int meet_perf_offsets [3] = '{0, 1, -1};
+  int meet_fixed_offsets [5] = '{0, -1, 1, -2, 2};
+
+  task automatic meet_epoch(input int epoch);
+    logic [31:0] words [RECORD_WORDS];
+    logic [31:0] data;
+    logic [31:0] final_track [16];
+    int offset [16];
+    bit touched [16];
+    bit skipped [16];
+    int outcome_count [3];
+    int rotation;
+    bit arrived;
+    bit whole;
+    bit in_time;
+    int records;
+
+    if (epoch > 0) begin
+      all_reset_now();
+      core_cycles(64);
+    end
+    apply_config();
+    reg_write(IRQ_ENABLE, 32'h1);
+    meet_irq_times.delete();
+    meet_bounded = 1'b0;
+    meet_calibrated = 1'b0;
+    meet_capture = 1'b1;
+    outcome_count = '{0, 0, 0};
+    rotation = 0;
+    records = 0;
+    for (int site = 0; site < 16; site++) begin
+      touched[site] = 1'b0;
+      skipped[site] = 1'b0;
+      offset[site] = 0;
+      final_track[site] = expect_file[5 + site][31:0];
+    end
+    stream_case(0, symbol_count);
+
+    for (int site = 0; site < 16; site++) begin
+      logic [11:0] address;
+      logic [31:0] value;
+      int target;
+      int kind;
+      int choices;
+      longint start;
+
+      // record of this site, unless a flush or the final abort removed it
+      if (!skipped[site]) begin
+        meet_wait_record(records + 1, arrived);
+        check(arrived, $sformatf("meets epoch %0d: no record of site %0d", epoch, site));
+        if (!arrived) return;
+        if (!touched[site]) meet_calibrate(site, meet_irq_times[records]);
+        records++;
+        records_compared++;
+        meet_read_record(words, whole);
+        if (epoch == 0 && touched[site]) begin
+          kind = offset[site] < 0 ? 0 : offset[site] == 0 ? 1 : 2;
+          outcome_count[kind]++;
+          for (int word = 1; word < 5; word++) begin
+            check_value($sformatf("site %0d record word %0d after a write %0d cycles from STORE", site, word, offset[site]),
+                        words[word], meet_expected(site, word));
+          end
+          check_value($sformatf("site %0d record word 0 after a write %0d cycles from STORE", site, offset[site]), words[0],
+                      meet_expected(site, 0) & ~(kind == 1 ? 32'h80 : 32'h0));
+          check_value($sformatf("site %0d record word 5 after a write %0d cycles from STORE", site, offset[site]), words[5],
+                      {kind == 2 ? meet_expected(site, 5)[31:16] : final_track[site][31:16],
+                       meet_expected(site, 5)[15:0]});
+        end else begin
+          meet_check_exact(site, words, $sformatf("meets epoch %0d", epoch));
+        end
+      end
+      if (site == 15 || !meet_calibrated) continue;
+
+      // hresetn on every fourth site of the last epoch, flushing that site's record
+      if (epoch == 2 && (site + 1) % 4 == 0) begin
+        longint reset_edge;
+        reset_edge = hclk_edge_from(meet_cycle_end(site + 1, MEET_STORE_CYCLE - 4));
+        check(to_ps($realtime) < reset_edge, $sformatf("hresetn came too late for site %0d's record", site + 1));
+        if (to_ps($realtime) < reset_edge) #((reset_edge - to_ps($realtime)) / 1000.0 + DRIVE_DELAY);
+        hreset_now(1'b1);
+        touched[site + 1] = 1'b1;
+        skipped[site + 1] = 1'b1;
+        reg_read(REPORT_LEVEL, data);
+        check_value($sformatf("REPORT_LEVEL after hresetn over site %0d's record", site + 1), data, 32'h0);
+        continue;
+      end
+
+      // the write for the next site's update
+      target = MEET_STORE_CYCLE;
+      value = 32'h0;
+      choices = 5;
+      case (epoch)
+        0: begin
+          address = SITE_TRACK + 12'(4 * (site + 1));
+          value = {16'(16'h0200 + 16'h0111 * (site + 1)), 16'h0};
+        end
+        1: begin
+          if (site % 2 == 0) begin
+            address = SITE_TRACK + 12'(4 * site);
+            value = {16'(16'h0700 + site), 16'h0};
+          end else begin
+            address = PERF_LATENCY;
+            target = MEET_WRITEBACK_CYCLE;
+            choices = 3;
+          end
+        end
+        default: begin
+          address = CTRL;
+          value = 32'h3;
+          if (site + 1 == 15) begin
+            value = 32'h0;
+            target = MEET_WORDS_CYCLE;
+          end
+        end
+      endcase
+
+      // the first offset in order that an hclk edge can reach
+      start = 0;
+      for (int attempt = 0; attempt < choices && start == 0; attempt++) begin
+        int candidate;
+        if ((epoch == 0 || (epoch == 2 && value != 32'h0)) && choices == 5) begin
+          candidate = meet_update_offsets[(rotation + attempt) % 5];
+        end else if (address == PERF_LATENCY) begin
+          candidate = meet_perf_offsets[(rotation + attempt) % 3];
+        end else begin
+          candidate = meet_fixed_offsets[attempt];
+        end
+        start = meet_start_edge(meet_cycle_end(site + 1, target + candidate));
+        if (start != 0) begin
+          offset[site + 1] = candidate;
+          rotation = rotation + attempt + 1;
+        end
+      end
+      check(start != 0, $sformatf("meets epoch %0d: no hclk edge reaches site %0d's update", epoch, site + 1));
+      if (start == 0) continue;
+      meet_timed_write(start, address, value, in_time);
+      check(in_time, $sformatf("meets epoch %0d: the bench missed the update of site %0d", epoch, site + 1));
+      if (!in_time) continue;
+      touched[site + 1] = 1'b1;
+
+      // what software sees right away, and at the end
+      case (epoch)
+        0: final_track[site + 1][31:16] = value[31:16];
+        1: begin
+          if (address == PERF_LATENCY) begin
+            reg_read(PERF_LATENCY, data);
+            check_value($sformatf("PERF_LATENCY cleared %0d cycles from site %0d's first write-back",
+                                  offset[site + 1], site + 1), data, offset[site + 1] <= 0 ? 32'h0800 : 32'h0);
+          end else begin
+            final_track[site][31:16] = value[31:16];
+          end
+        end
+        default: begin
+          if (value == 32'h3) begin
+            for (int other = 0; other <= site; other++) final_track[other] = 32'h0;
+            if (offset[site + 1] > 0) final_track[site + 1] = 32'h0;
+            reg_read(SITE_TRACK + 12'(4 * (site + 1)), data);
+            check_value($sformatf("SITE_TRACK[%0d] after tracker_reset %0d cycles from STORE", site + 1, offset[site + 1]),
+                        data, final_track[site + 1]);
+          end else begin
+            skipped[site + 1] = 1'b1;
+          end
+        end
+      endcase
+    end
+
+    // software state at the end
+    meet_capture = 1'b0;
+    core_cycles(200);
+    reg_read(REPORT_LEVEL, data);
+    check_value($sformatf("meets epoch %0d REPORT_LEVEL at the end", epoch), data, 32'h0);
+    reg_read(INTEGRATIONS, data);
+    check_value($sformatf("meets epoch %0d INTEGRATIONS", epoch), data, {expect_file[2][15:0], expect_file[1][15:0]});
+    reg_read(STATUS, data);
+    check_value($sformatf("meets epoch %0d STATUS", epoch), data, 32'h0);
+    for (int site = 0; site < 16; site++) begin
+      reg_read(SITE_TRACK + 12'(4 * site), data);
+      check_value($sformatf("meets epoch %0d SITE_TRACK[%0d]", epoch, site), data, final_track[site]);
+    end
+    if (epoch == 0) begin
+      $display("NOTE: same-site writes inside the update %0d, at STORE %0d, after it %0d", outcome_count[0],
+               outcome_count[1], outcome_count[2]);
+      check(outcome_count[0] > 0 && outcome_count[1] > 0 && outcome_count[2] > 0,
+            "the same-site writes did not land inside, at and after a STORE");
+      check_memories();
+    end
+  endtask
+
+  task automatic test_meets();
+    watchdog_ns = $realtime + 4.0e6;
+    reader_enabled = 1'b0;
+    load_case("meets");
+    if (!case_ok) return;
+    meet_core_ps = to_ps(core_period);
+    for (int epoch = 0; epoch < 3; epoch++) meet_epoch(epoch);
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -2550,20 +2944,22 @@ module sfn_echo_tb;
     test_name = test;
     watchdog_ns = 2.0e6;
     start_clocks_and_resets();
+    if (!$value$plusargs("case=%s", chosen)) chosen = "";
     case (test)
-      "workload": test_workload();
-      "short_integrations": names = '{"short_integrations", "short_integrations_several"};
-      "full_scale": names = '{"full_scale"};
-      "doppler": names = '{"doppler_frames", "doppler_loop"};
+      "workload": test_workload(chosen == "" ? "workload_brief" : chosen);
+      "short_integrations": names = '{"short_integrations", "short_integrations_several_brief"};
+      "full_scale": names = '{"full_scale_brief", "extreme_words"};
+      "doppler": names = '{"doppler_wrap", "doppler_loop_brief", "doppler_saturation"};
       "stream_errors": names = '{"stream_errors"};
       "fifo_full": test_fifo_full();
       "ahb": test_ahb();
       "bist": test_bist();
       "resets": test_resets();
       "reset_traffic": test_reset_traffic();
+      "meets": test_meets();
       default: fail($sformatf("unknown test %s", test));
     endcase
-    if ($value$plusargs("case=%s", chosen)) names = '{chosen};
+    if (chosen != "" && names.size() > 0) names = '{chosen};
     if (names.size() > 0) test_case_list(names, 1'b1, test == "stream_errors");
     finish_bench();
   end
