@@ -1,6 +1,7 @@
 include flow/flow.mk
 include tests/xprop/xprop.mk
 include checks/checks.mk
+include tests/scan/scan.mk
 
 SIGNOFF_CONFIG := signoff/sfn_echo.toml
 PLACED := $(SFN_BUILD)/3_3_detail.odb
@@ -26,7 +27,7 @@ early: $(PLACED)
 # Every stage to GDS, the full sign-off run and the project's own scripts. A failure of one does not stop the others,
 # and any failure fails the target.
 OWN_CHECKS := xprop xprop-bad withdrawn-check floorplan-check floorplan-check-routed floorplan-check-routed-bad \
-  clock-report clock-report-bad targets-check targets-check-bad
+  clock-report clock-report-bad targets-check targets-check-bad scan-sim scan-sim-bad
 
 signoff: $(SFN_BUILD)/6_final.gds
 	status=0; \
