@@ -425,3 +425,65 @@ stage, and BIST accesses reach a macro only while the first, third and fourth st
 functional enables stay low for two cycles after A_BIST_EN falls. BIST entry abandons the current integration,
 invalidates both pilot banks, and stops the correlator, extractor and tracker. After exit, ``ingest_back`` discards
 pilots until the next tag word, and a fresh integration starts with the next accepted symbol.
+
+Floorplan
+---------
+
+The outline is set at RTL freeze from the synthesized cell area without ABC's buffers (1,183,228 um2) and the ten
+macros (1,078,729 um2) at a starting utilization of 52% and an aspect of 1.4, rounded up to whole sites and rows. That
+gives a core of 2468.16 x 1765.26 um inside a margin of ten sites and one row, and a die of 2477.76 x 1772.82 um. The
+frozen figures stand in flow/outline.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Place
+     - Reason
+   * - accumulator banks 0 to 3
+     - 2 x 2 on the north edge, banks 0 and 1 flush with it, pins facing across a 130 um logic channel, 150 um
+       between the columns
+     - the bank mux and adder sit in the channel, and the column gap carries its wires south
+   * - residual banks 0 to 3
+     - 2 x 2 in the south-east corner, flush with the east and south edges, pins facing across a 130 um channel,
+       100 um between the columns
+     - next to the extractor, away from the accumulator
+   * - pilot banks 0 and 1
+     - on the west edge, pins facing across a 130 um channel
+     - beside the pilot port and ingest
+   * - keep-out
+     - 250 um square in the north-east corner, no rows and no routing up to TopMetal1
+     - reserved for the SoC's process monitor
+   * - pilot_*, fe_clk, fe_rst_n
+     - west edge, between the pilot banks
+     - the FFT sits to the west
+   * - ahb_*, irq, hclk, hresetn, bist_*, core_rst_n, test ports
+     - south edge, west of the residual banks
+     - the fabric and the memory test controller lie to the south
+   * - core_clk
+     - south edge, within 20 um of the core's middle
+     - the root of its tree is at the centre of its registers
+
+Soft blockages keep placement out of the column gaps and out of the first 40 um of each channel mouth. Signals route
+on Metal2 to TopMetal1, with Metal1 for cell pins and rails. TopMetal2 is left to the chip. The grid has Metal1 rails
+and TopMetal1 straps 2.2 um wide at a 75.6 um pitch, which are the block's supply pins. Each SRAM gets Metal5
+straps at a 12 um pitch across its upright Metal4 supply pins, joined to the TopMetal1 straps.
+
+Clock trees
+-----------
+
+Every clock pin drives an input buffer beside the pin. The tree builder then builds each tree with leaf clusters of
+at most 8 sinks, since Liberty's fanout limit of 8 binds clocks too, and with repeaters every 250 um on the trunk. The
+clock gates are sinks of the ungated tree and roots of their own.
+
+The SRAM A_CLK pins are not sinks of the register tree. The banks of each role hang on a branch of their own: a tap
+buffer beside the core_clk input buffer, repeaters to a driver at the centre of the banks' clock pins, a buffer
+beside each pin, and a chain of buffers ahead of the driver that brings the branch to the register mean less
+0.80 ns at the slow corner. That is the macro clock lead of the SRAM timing above. The accumulator banks lie about
+1.6 mm from the clock pin, and their branch arrives later than that target even without a chain, so their lead is
+shorter (runs record the figures). A_BIST_CLK stays on the register tree, since BIST is timed with the registers of
+the BIST port.
+
+The scan chains are stitched by location after global placement. The core chains take the core domain's scan flops
+in six strips of equal count from west to east, each up its west half and down its east half, so that it starts and
+ends near the south edge. A chain never ends on a synchroniser stage.

@@ -14,7 +14,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/sfn_echo/base
 SDC := $(SFN_ROOT)/constraints/func.sdc $(SFN_ROOT)/constraints/sfn_echo.sdc
 STAGE_TIME = /usr/bin/time -f "$(notdir $@) %e s" -a -o $(SFN_BUILD)/times.txt
 
-.PHONY: synth floorplan place cts route final ci-flow floorplan-check withdrawn-check clean-flow FORCE
+.PHONY: synth floorplan place cts route final handoff ci-flow floorplan-check withdrawn-check clean-flow FORCE
 
 synth: $(SFN_BUILD)/1_synth.v
 floorplan: $(SFN_BUILD)/2_4_grid.odb
@@ -33,7 +33,7 @@ $(SFN_BUILD)/inputs/%.sha: FORCE
 $(SFN_BUILD)/inputs/synth.sha $(SFN_BUILD)/inputs/floorplan.sha: $(SFN_BUILD)/memory.mk
 
 INPUTS_synth = $(SFN_RTL) $(SFN_ROOT)/flow/config.mk $(SFN_BUILD)/memory.mk
-INPUTS_floorplan = $(SDC) $(SFN_BUILD)/memory.tcl $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/floorplan.tcl
+INPUTS_floorplan = $(SDC) $(SFN_BUILD)/memory.tcl $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/floorplan.tcl $(wildcard $(SFN_ROOT)/flow/outline.txt)
 INPUTS_macros = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/macros.tcl $(SFN_ROOT)/flow/pins.tcl
 INPUTS_scan = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/scan.tcl
 INPUTS_grid = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/grid.tcl
@@ -117,6 +117,13 @@ $(SFN_BUILD)/6_final.gds: $(SFN_BUILD)/6_final.def
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(call memory_list,MEMORY_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(SFN_BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(SFN_BUILD)/6_gds.log 2>&1
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing models and parasitics for each corner, netlist and constraints.
+handoff: $(SFN_BUILD)/6_final.gds
+	HANDOFF_CORNER=slow $(OPENROAD) -log $(SFN_BUILD)/handoff_slow.log $(SFN_ROOT)/flow/handoff.tcl
+	HANDOFF_CORNER=fast $(OPENROAD) -log $(SFN_BUILD)/handoff_fast.log $(SFN_ROOT)/flow/handoff.tcl
+	cp $(SFN_BUILD)/6_final.gds $(SFN_BUILD)/handoff/sfn_echo.gds
 
 # CHECKS
 ci-flow: $(SFN_BUILD)/3_2_stitch.odb

@@ -16,7 +16,10 @@ proc grid {microns} {
 }
 
 set channel [grid 130]
-set gap [grid 40]
+# The gaps between bank columns carry the channels' wires to the logic below. At 40 um the accumulator gap and the
+# area under it overflowed in global routing (route-1), so the columns stand further apart.
+set acc_gap [grid 150]
+set bank_gap [grid 100]
 set acc_width [[[dict get $memories accumulator 0] getMaster] getWidth]
 set acc_height [[[dict get $memories accumulator 0] getMaster] getHeight]
 set bank_width [[[dict get $memories residual 0] getMaster] getWidth]
@@ -28,7 +31,7 @@ set left [expr {[$core xMin] + [grid 60]}]
 set top_row [expr {[$core yMax] - $acc_height}]
 set bottom_row [expr {$top_row - $channel - $acc_height}]
 foreach {bank column y orient} [list 0 0 $top_row R0 1 1 $top_row R0 2 0 $bottom_row MX 3 1 $bottom_row MX] {
-  set x [expr {$left + $column * ($acc_width + $gap)}]
+  set x [expr {$left + $column * ($acc_width + $acc_gap)}]
   place_macro -macro_name [[dict get $memories accumulator $bank] getName] \
     -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] -orientation $orient -exact
 }
@@ -36,11 +39,11 @@ set acc_bottom $bottom_row
 
 # RESIDUAL
 # Banks 2 and 3 sit flush with the bottom edge, pins up; banks 0 and 1 face them from above.
-set right [expr {[$core xMax] - 2 * $bank_width - $gap}]
+set right [expr {[$core xMax] - 2 * $bank_width - $bank_gap}]
 set bottom_row [$core yMin]
 set top_row [expr {$bottom_row + $bank_height + $channel}]
 foreach {bank column y orient} [list 0 0 $top_row R0 1 1 $top_row R0 2 0 $bottom_row MX 3 1 $bottom_row MX] {
-  set x [expr {$right + $column * ($bank_width + $gap)}]
+  set x [expr {$right + $column * ($bank_width + $bank_gap)}]
   place_macro -macro_name [[dict get $memories residual $bank] getName] \
     -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] -orientation $orient -exact
 }
@@ -62,6 +65,7 @@ foreach inst [memory_instances $memories] {
 # CHANNEL MOUTHS
 # Soft blockages keep global placement out of the gaps between neighbouring banks and out of the first 40 um of each
 # logic channel. Filled with cells, these mouths overflow in global routing.
+set mouth [grid 40]
 proc box {inst} {
   set box [$inst getBBox]
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -79,10 +83,10 @@ foreach {role upper lower} {accumulator {0 1} {2 3} residual {0 1} {2 3} pilot 0
   lassign [box [dict get $memories $role [lindex $upper 0]]] west channel_top
   lassign [box [dict get $memories $role [lindex $lower end]]] - - east channel_bottom
   if {$west > [$core xMin]} {
-    soft_blockage $west $channel_bottom [expr {$west + $gap}] $channel_top
+    soft_blockage $west $channel_bottom [expr {$west + $mouth}] $channel_top
   }
   if {$east < [$core xMax]} {
-    soft_blockage [expr {$east - $gap}] $channel_bottom $east $channel_top
+    soft_blockage [expr {$east - $mouth}] $channel_bottom $east $channel_top
   }
 }
 

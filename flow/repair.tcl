@@ -21,6 +21,36 @@ report_slack "before repair"
 # DESIGN RULES
 repair_design
 
+# RESET TREES
+# Design repair builds the reset fanout from weak buffers, whose long wires cost over 4 ns of recovery slack once
+# routed. Every buffer between a reset pin and its tree's root is made an sg13g2_buf_8.
+set reset_buffers [dict create]
+foreach pin [get_pins -hierarchical */RESET_B] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1} {
+      break
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [dict exists $reset_buffers [$inst getName]]} {
+      break
+    }
+    dict set reset_buffers [$inst getName] $inst
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set upsized 0
+dict for {name inst} $reset_buffers {
+  if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+    $inst swapMaster $strong
+    incr upsized
+  }
+}
+puts "reset trees: $upsized of [dict size $reset_buffers] buffers made sg13g2_buf_8"
+estimate_parasitics -placement
+
 # SETUP AND HOLD
 # Both corners are repaired in one pass; the hold margin leaves room for extraction.
 repair_timing -setup -repair_tns 100

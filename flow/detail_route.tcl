@@ -1,0 +1,29 @@
+source $::env(SFN_ROOT)/flow/load.tcl
+
+read_db $build/5_1_grt.odb
+set ::clock_tree_built 1
+read_constraints
+
+# FILL
+# Plain fill goes in before routing; decap cells are left out, since the kit's decaps break its rules beside some cells.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+
+# DETAILED ROUTING
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+# The router's passes are capped, so that a region it cannot clear ends the stage with its violations counted.
+set route_arguments [list -verbose 1 -output_drc $build/5_2_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30]
+detailed_route {*}$route_arguments
+
+# ANTENNAS
+# Each repair of the routed wires is routed again, twice at most.
+for {set round 0} {$round < 2} {incr round} {
+  if {![check_antennas -report_file $build/5_2_antennas_$round.rpt]} {
+    break
+  }
+  repair_antennas -ratio_margin 10
+  detailed_route {*}$route_arguments
+}
+check_antennas -report_file $build/5_2_antennas.rpt
+
+write_db $build/5_2_route.odb

@@ -1,0 +1,22 @@
+source $::env(SFN_ROOT)/flow/load.tcl
+
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints
+
+# CHECKS
+check_placement -verbose
+check_antennas -report_file $build/6_antennas.rpt
+if {![design_is_routed]} {
+  error "final: the design has unrouted nets"
+}
+
+# VIEWS
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_sdc -no_timestamp $build/6_final.sdc
+report_design_area
+
+# PICTURE
+save_image -resolution 1.0 $build/6_final.png

@@ -1,0 +1,37 @@
+# One corner a session, since with several corners loaded a timing model takes the slow delays at the fast corner.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build $::env(SFN_BUILD)
+set corner $::env(HANDOFF_CORNER)
+source $build/memory.tcl
+
+# LIBRARIES
+define_corners $corner
+set corner_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C.lib fast sg13g2_stdcell_fast_1p32V_m40C.lib} $corner]
+read_liberty $platform/lib/$corner_lib
+foreach lib [set memory_${corner}_lib] {
+  read_liberty $lib
+}
+
+read_db $build/6_final.odb
+set ::clock_tree_built 1
+set ::sdc_mode func
+source $::env(SFN_ROOT)/constraints/sfn_echo.sdc
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set views $build/handoff
+file mkdir $views
+write_spef $views/sfn_echo_$corner.spef
+
+# TIMING MODEL
+# The model counts from the clock pins, so the source latency is left out.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model $views/sfn_echo_$corner.lib
+
+# ABSTRACT, NETLIST AND CONSTRAINTS
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/sfn_echo.lef
+  write_verilog $views/sfn_echo.v
+  write_sdc -no_timestamp $views/sfn_echo.sdc
+}

@@ -1,0 +1,77 @@
+Routing
+=======
+
+route-1
+-------
+
+The first global route ran on the placed and repaired design of the earlier floorplan, with the layer adjustments
+of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. Pin access took 15 minutes on 4 threads. The router then ran its
+extra iterations for over 40 minutes without clearing the overflow, so we stopped it and routed once more with
+five iterations and congestion allowed, to see where it was::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          374085        175897           47.02%             0 /  1 / 141
+    Metal3          495513        271125           54.72%             3 /  0 / 275
+    Metal4          932472        200218           21.47%             1 /  3 / 1248
+    Metal5          947086        274303           28.96%             4 /  1 / 1348
+    TopMetal1         163774         15036            9.18%             0 /  2 / 256
+    Total          2912930        936579           32.15%             8 /  7 / 3268
+
+Usage was low overall, and the overflow sat in a few places. Summed over 200 um squares of the congestion report,
+1,950 of the 3,268 came from x = 800 to 1,200 um and y = 1,200 to 1,600 um, under and around the 40 um gap between
+the two accumulator columns, with the channel's nets (bank read and write data, BIST data, the derotator's
+coefficients) in every report line. A second run with 0.3 on Metal2 and Metal3 also overflowed, so the capacity
+setting was not the cause.
+
+The logic channel between the accumulator rows reaches the rest of the block only through that gap and the channel's
+ends. We widened the gap between the accumulator columns to 150 um and between the residual columns to 100 um, kept
+placement out of both, and placed again.
+
+route-2
+-------
+
+With the wider gaps the placed design again overflowed in the router's first pass. A five-iteration run with
+congestion allowed put 3,485 of overflow in the same area. Most of it (about 2,300) was horizontal, in cells of a
+capacity of 0 to 2 over the accumulator banks next to the gap (x = 1,000 to 1,250 um, y = 1,250 to 1,440 and 1,580
+to 1,760 um). Metal1 to Metal4 are blocked over an SRAM, so Metal5, which also holds the SRAM supply straps, is the
+only horizontal layer there. The layer adjustments were the other lever, judged with the same five iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal2
+     - Metal3
+     - Metal4 to TopMetal1
+     - Overflow
+     - Usage
+   * - 0.65
+     - 0.5
+     - 0.15
+     - 3,485
+     - 32.8%
+   * - 0.65
+     - 0.5
+     - 0
+     - 1,026
+     - 27.4%
+   * - 0.5
+     - 0.35
+     - 0
+     - 881
+     - 24.6%
+
+The flow now uses the last row and leaves pin access to the detailed router.
+
+route-3
+-------
+
+The flow's global route with those adjustments and 50 congestion iterations ended in 24 minutes with::
+
+    Metal5         1142320        239595           20.97%             7 /  1 / 915
+    Total          3766794        994792           26.41%            15 /  8 / 1119
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+More iterations did not help: five gave 881 and 30 gave 736. The overflow stays over the accumulator banks on Metal5.
+With the time left in this pass we did not move the floorplan again. The stage now allows the congestion after 30
+iterations (736 left, 668 of it on Metal5) and leaves it to the detailed router, whose passes are capped at 30, so
+that what it cannot clear is counted in the routed database rather than hidden.
