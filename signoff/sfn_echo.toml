@@ -21,11 +21,52 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# CROSSINGS
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "fe_rst_n", "hresetn"]
+from = ["core_rst_n", "fe_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets of the three domains, released through reset_sync"
+reason = "asynchronous resets of the core and front-end domains, released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "the AHB system releases hresetn synchronously to hclk, so the bus-facing flops take it directly; its copies into the core domain pass through the fabric reset flag's synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb.fabric_in_reset", "u_handshake.core_in_reset", "u_pilot_fifo.write_flag"]
+modes = ["func"]
+reason = "a domain's reset flag, asserted at once with its reset and released on its own clock, resets the other domain's two-stage flag synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle", "u_handshake.acknowledge_toggle", "u_pilot_fifo.read_gray", "u_pilot_fifo.write_gray", "u_registers.overflow_flag", "u_report_fifo.read_gray", "u_report_fifo.record_count[4]", "u_report_fifo.record_gray"]
+reason = "request and acknowledge toggles, Gray FIFO pointers (record_count[4] is merged by synthesis with the top bit of the Gray record count) and the sticky overflow flag, each into a sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pilot_fifo.storage"]
+to = ["u_ingest_back.word", "u_ingest_back.word_tag"]
+reason = "pilot FIFO words, read only below the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_data", "u_report_fifo.storage"]
+to = ["u_ahb.ahb_hrdata"]
+reason = "register response data held until the acknowledge toggle is seen, and report FIFO words read only below the synchronised record pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_address", "u_ahb.request_data", "u_ahb.request_write"]
+reason = "a register request's address, data and direction are held while its toggle is in flight"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are 32-bit words, so the byte address bits are not decoded, and the slave treats SEQ and NONSEQ transfers alike"
 
 # SCAN
 [[inserted]]
