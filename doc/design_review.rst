@@ -78,13 +78,14 @@ README's table of open items.
      - The SRAM data pins need 1.05 to 1.11 ns of hold at the slow corner and 0.41 ns at the fast one. With no
        macro clock lead about 570 input pins need a delay cell each.
      - Macro clock lead of about 0.7 to 0.9 ns at the slow corner from buffer stages, checked at both corners.
-     - Routed hold at both corners and the measured macro clock lead in runs/ (full layout pass, not yet run)
+     - Macro clock lead after the tree in runs/clock_tree.rst (cts-2: 0.54 to 0.81 ns slow, 0.28 to 0.44 ns fast;
+       the accumulator banks stay near 0.55 ns), make clock-report, and routed hold in the sign-off run
    * - R10
      - medium
      - A product copy feeding four sites drives 8 select pins and its scan output, 9 loads against the Liberty
        fanout limit of 8.
      - At most three sites per copy.
-     - Fanout in the electrical check after scan insertion
+     - Fanout in the sign-off electrical check on the routed design, after scan stitching
    * - R11
      - medium
      - The unit table left out buffer trees under the fanout limit and hold cells, about 3,500 cells.

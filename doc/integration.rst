@@ -15,14 +15,11 @@ Hand-off views
      - Made by
      - State
    * - Routed database and GDS
-     - ``make gds``
-     - not yet built: the layout ends at placement
-   * - LEF abstract, Liberty timing model
-     - ``make views``
-     - not yet built
-   * - Netlist, SPEF, SDC by mode
-     - ``make views``
-     - SDC in constraints/; netlist and SPEF not yet built
+     - ``make final``
+     - built by this pass and routed with the violations that the sign-off run lists; not signed off
+   * - LEF abstract, Liberty timing model and SPEF for the slow and fast corners, netlist, SDC
+     - ``make handoff``
+     - written from the routed database, one corner a session; not yet read back by a chip-level run
 
 Clocks and resets
 -----------------
@@ -99,4 +96,13 @@ Scan
 
 Eight chains, scan_in[7:0] to scan_out[7:0]: chains 0 to 5 on core_clk, 6 on fe_clk and 7 on hclk, so no chain
 crosses clocks. test_mode = 1 makes the reset synchronisers pass the raw resets and holds the clock gates under
-scan_en. Chains are stitched after placement.
+scan_en. The chains are stitched by location after global placement, with a buffer at each scan_in and scan_out
+pin; the chain lengths are 1,844 or 1,845 on core_clk, 603 on fe_clk and 132 on hclk, so a full load takes 1,845
+shift cycles. No chain ends on a synchroniser stage.
+
+Clock pins
+----------
+
+Each clock pin drives one sg13g2_buf_16 beside the pin, so the chip sees one buffer input on each clock. The SRAMs
+are clocked ahead of the registers (about 0.55 to 0.8 ns at the slow corner, runs/clock_tree.rst), which the block's
+own timing includes; the chip's clock only has to reach the three pins.

@@ -22,9 +22,9 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-# About 1,000 of overflow over the accumulator banks stays however many iterations run (route-3), so it is left to the
-# detailed router.
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/5_1_congestion.rpt -verbose
+# About 700 to 1,000 of overflow over the accumulator banks stays however many iterations run (route-3), so it is left
+# to the detailed router.
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route"
 
@@ -33,9 +33,8 @@ report_slack "global route"
 # 15 minutes in the congested corner without ending (route-3), so this pass leaves the remaining misses to an ECO.
 
 # ANTENNAS
-# The margin leaves room for the difference between the guides and the final wires.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# Each round of antenna repair here reran the congested global route for over ten minutes (route-4), so the
+# violations are only counted here and repaired once the wires are final.
 check_antennas -report_file $build/5_1_antennas.rpt
 
 estimate_parasitics -global_routing

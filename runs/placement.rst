@@ -52,3 +52,21 @@ rules at placement, with no timing repair yet. Still open from this run:
 
 The early sign-off run on this database (``signoff run --early``) passed lock, sdc (24 items), constrained and
 exceptions, with SIGNOFF PARTIAL.
+
+place-3
+-------
+
+place-3 is the placement of the frozen RTL on the final floorplan of this pass (column gaps of 150 and 100 um,
+core_clk in the middle of the south edge), with the scan chains stitched by location after global placement
+(``make place``). Stitching added 2,203 buffers on 97 nets, mostly the scan enable's tree::
+
+    scan: chain 0 on core_clk, 1844 flops   (chains 1 to 4 the same, chain 5 1845)
+    scan: chain 6 on fe_clk, 603 flops
+    scan: chain 7 on hclk, 132 flops
+    timing: core_clk slow WNS 0.136 ns TNS 0.000 ns, 0 failing endpoints
+    timing: fe_clk slow WNS 10.015 ns TNS 0.000 ns, 0 failing endpoints
+    timing: hclk slow WNS 3.766 ns TNS 0.000 ns, 0 failing endpoints
+
+Placed area is 2,536,866 um2 (58%). After the tree, the macro branches, the reset trees of sg13g2_buf_8 and repair at
+both corners it is 2,706,986 um2 (62%), with slow setup at -0.004 ns and hold at +0.031 ns (slow) and +0.030 ns
+(fast) on placement parasitics.

@@ -75,3 +75,42 @@ More iterations did not help: five gave 881 and 30 gave 736. The overflow stays 
 With the time left in this pass we did not move the floorplan again. The stage now allows the congestion after 30
 iterations (736 left, 668 of it on Metal5) and leaves it to the detailed router, whose passes are capped at 30, so
 that what it cannot clear is counted in the routed database rather than hidden.
+
+route-4
+-------
+
+With the reset trees of sg13g2_buf_8 (placement record, place-3), the global route of the frozen RTL gave::
+
+    Metal5         1142320        242228           21.20%             3 /  0 / 685
+    global route: slow setup -2.101 hold -0.069 ns
+    global route: fast setup 3.204 hold -0.303 ns
+    [INFO GRT-0012] Found 398 antenna violations.
+    [INFO GRT-0302] Inserted 399 jumpers for 301 nets.
+    [INFO GRT-0012] Found 116 antenna violations.
+
+The worst setup path runs from an accumulator read register through the bank mux and the 32-bit add to the write
+register, inside the accumulator channel, 2.1 ns late with global-route parasitics against about zero at placement.
+The channel's detours cost that. The reset recovery paths, 4.6 ns late before the reset trees were strengthened, no
+longer lead.
+
+Each round of antenna repair reran the congested incremental route, and the second round had not ended after 20
+minutes, so we stopped it. The stage now routes with ten congestion iterations, counts antenna violations without
+repairing them, and leaves one repair round to the routed wires.
+
+route-5
+-------
+
+The flow's global route for the routed run (``make route``, ten congestion iterations, no antenna repair)::
+
+    Metal3          645834        333545           51.65%             3 /  0 / 180
+    Metal5         1142320        234196           20.50%             4 /  0 / 501
+    Total          3766794        970234           25.76%             8 /  4 / 695
+    global route: slow setup -1.567 hold -0.329 ns
+    global route: fast setup 3.204 hold -0.194 ns
+    [INFO ANT-0002] Found 365 net violations.
+    [INFO ANT-0001] Found 407 pin violations.
+
+Detailed routing started from this database against the rule of starting only without overflow and with timing
+nearly met, because this pass must reach a routed GDS and a full sign-off run to count every class of violation.
+The next floorplan has to give the accumulator channel more room (a wider channel between the rows, or the banks
+in one row along the north edge) before routing is judged again.

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is a run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, 260 ps of
-setup uncertainty on core_clk and ideal clocks, since no clock tree is built yet. Hold is at the fast corner.
+Each row is a run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 260 ps of
+setup uncertainty on core_clk; before the clock tree the clocks are ideal. Hold is the worst of both corners. Up to
+routing, parasitics are the flow's estimates from placement or global routes; the sign-off run extracts them.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +80,102 @@ setup uncertainty on core_clk and ideal clocks, since no clock tree is built yet
      -
      -
      - mutants.rst
+   * - place-3
+     - detailed placement, chains stitched
+     - +0.136
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 2,536,866 (58%)
+     - placement.rst
+   * - cts-1
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - cts-2
+     - clock tree, macro branches, repair
+     - -0.004
+     -
+     - +0.030
+     - not routed
+     - not routed
+     - 2,706,986 (62%)
+     - clock_tree.rst, placement.rst
+   * - route-1
+     - global route (earlier floorplan)
+     -
+     -
+     -
+     - 3,268 after 5 iterations
+     -
+     -
+     - routing.rst
+   * - route-2
+     - global route, wider gaps
+     -
+     -
+     -
+     - 3,485 to 881 by layer adjustment
+     -
+     -
+     - routing.rst
+   * - route-3
+     - global route, 50 iterations
+     -
+     -
+     -
+     - 1,119 (GRT-0116)
+     -
+     -
+     - routing.rst
+   * - route-4
+     - global route, reset trees strengthened
+     - -2.101
+     -
+     - -0.303
+     - 732
+     -
+     - 2,706,986 (62%)
+     - routing.rst
+   * - coverage-2
+     - coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - coverage.rst
+   * - xprop-2
+     - four-state reset check
+     -
+     -
+     -
+     -
+     -
+     -
+     - xprop.rst
+   * - scan-1, scan-2
+     - scan shift simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan.rst
+   * - route-5
+     - global route of the routed run, 10 iterations
+     - -1.567
+     -
+     - -0.329
+     - 695
+     -
+     - 2,706,986 (62%)
+     - routing.rst
