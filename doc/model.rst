@@ -155,15 +155,15 @@ the next open would depend on how far the tracker had got.
 
    * - Shorter or added case
      - What it covers
-   * - workload_brief
+   * - workload_quick
      - The workload's three integrations at real spacing in 70 symbols instead of 84.
-   * - short_integrations_several_brief
+   * - short_integrations_several_quick
      - The closing rules of short_integrations_several with N = 3, in 9 symbols instead of 17.
-   * - full_scale_brief
+   * - full_scale_quick
      - The full-scale signal over three subframes with a shift of 12.
    * - doppler_wrap
      - doppler_frames over two frames, 1023 and 0.
-   * - doppler_loop_brief
+   * - doppler_loop_quick
      - doppler_loop with three integrations.
    * - doppler_saturation
      - Presets near both ends of the estimate range with DOPPLER_SHIFT 0, so the second update saturates.

@@ -270,11 +270,11 @@ def fifo_full():
     return case
 
 
-# BRIEF CASES FOR THE BENCH
+# QUICK CASES FOR THE BENCH
 
-def workload_brief():
+def workload_quick():
     """The workload's three integrations at real spacing in 70 symbols instead of 84."""
-    case = Case("workload_brief", seed=109)
+    case = Case("workload_quick", seed=109)
     rng = case.rng
     seeds = random_seeds(rng, SITES)
     sites = {}
@@ -303,9 +303,9 @@ def workload_brief():
     return case
 
 
-def short_integrations_several_brief():
+def short_integrations_several_quick():
     """The closing rules of short_integrations_several with N = 3, in 9 symbols instead of 17."""
-    case = Case("short_integrations_several_brief", seed=114)
+    case = Case("short_integrations_several_quick", seed=114)
     sites = edge_sites(case.rng)
     generator = SignalGenerator(sites, n_id=200, noise=200, data_level=3000, rng=case.rng)
     configure(case, sites, n_id=200, subframes=list(range(10)), length=2, limit=3, threshold=4_000_000,
@@ -339,9 +339,9 @@ def doppler_wrap():
     return case
 
 
-def doppler_loop_brief():
+def doppler_loop_quick():
     """doppler_loop with three integrations."""
-    case = Case("doppler_loop_brief", seed=112)
+    case = Case("doppler_loop_quick", seed=112)
     sites = {5: doppler_site(case.rng, DOPPLER_LOOP_HZ)}
     generator = SignalGenerator(sites, n_id=9, noise=150, data_level=3000, rng=case.rng)
     configure(case, sites, n_id=9, subframes=[1], length=1, limit=0, threshold=2_000_000,
@@ -407,9 +407,9 @@ def meets():
 def all_cases():
     return [workload(), short_integrations(), short_integrations_several(),
             full_scale("full_scale", subframes=40, shift=15), full_scale("full_scale_short", subframes=8, shift=13),
-            doppler_frames(), doppler_loop(), stream_errors(), fifo_full(), workload_brief(), short_integrations_several_brief(), doppler_wrap(),
-            doppler_loop_brief(), doppler_saturation(), extreme_words(),
-            full_scale("full_scale_brief", subframes=3, shift=12), meets()]
+            doppler_frames(), doppler_loop(), stream_errors(), fifo_full(), workload_quick(), short_integrations_several_quick(), doppler_wrap(),
+            doppler_loop_quick(), doppler_saturation(), extreme_words(),
+            full_scale("full_scale_quick", subframes=3, shift=12), meets()]
 
 
 # MODEL RUN AND FILES

@@ -150,24 +150,24 @@ model document still says the RTL keeps the low 16 bits, which the extreme_words
 Bench time
 ----------
 
-The four longest runs were shortened with brief cases that keep what their full versions check, and the idle
+The four longest runs were shortened with quick cases that keep what their full versions check, and the idle
 40,000 cycles before the W1C sweep of the ahb run were cut to 200 (the run makes the same 1833 checks). The full
 cases stay in tests/cases and run with ``+case=NAME``, for example ``+test=workload +case=workload``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Brief case
+   * - Quick case
      - Full case
      - Kept
      - Length
-   * - workload_brief
+   * - workload_quick
      - workload
      - real spacing, frame wrap, non-MBSFN subframe 0, three integrations closing at the last reference position
        and on a symbol outside the window, 16 sites with multipath and Doppler, 15 accepted symbols. It now ends
        on an accepted symbol, so the pilot banks are compared as well
      - 70 of 84 symbols
-   * - short_integrations_several_brief
+   * - short_integrations_several_quick
      - short_integrations_several
      - N = 3 and L = 2, closing at the limit, at the last reference position and outside the window, all three
        symbol types in the last integration, ITER_MAX 3, DELAY_SHIFT 1
@@ -176,17 +176,17 @@ cases stay in tests/cases and run with ``+case=NAME``, for example ``+test=workl
      - doppler_frames
      - the derotation across frames and the frame wrap, with the exact preset estimate
      - 6 of 12
-   * - doppler_loop_brief
+   * - doppler_loop_quick
      - doppler_loop
      - the Doppler loop through three integrations from the 17 Hz preset
      - 9 of 24
-   * - full_scale_brief
+   * - full_scale_quick
      - full_scale_short
      - matched full-scale terms, 9 symbols and shift 12, which puts bit 21 of the peak at 1 below saturation
      - 9 of 24
 
 The full_scale_short case was the only run that caught mutant 23 (upper_mask bit 5 of residual_rounding
-inverted). That mutant saturates a profile with bit 21 set at a shift above 5, which the brief case has at bin 0.
+inverted). That mutant saturates a profile with bit 21 set at a shift above 5, which the quick case has at bin 0.
 
 We timed both benches with the sign-off build options, four runs at a time, one bench after the other on the same
 machine:

@@ -38,7 +38,7 @@ Survivors after the coverage work
 ---------------------------------
 
 We asked again of each survivor whether an input can reach it, with the mutants' own descriptions from
-mutants-3, which ran on the bench before the brief cases and the meets run::
+mutants-3, which ran on the bench before the quick cases and the meets run::
 
     signoff run signoff/sfn_echo.toml --only mutants -j 4 --out build/cov/mut0
 
@@ -60,7 +60,7 @@ None of them can be caught by a test that keeps to the specification:
 - Survivor 26. A signed compare with zero reads only bit 15, so inverting bit 4 changes nothing. The proof did not
   finish within its minute.
 
-mutants-4 ran after the brief cases, the extreme_words and doppler_saturation cases and the meets run::
+mutants-4 ran after the quick cases, the extreme_words and doppler_saturation cases and the meets run::
 
     signoff run signoff/sfn_echo.toml --only mutants -j 4 --out build/cov/mut1
 
@@ -85,7 +85,7 @@ mutants-4 ran after the brief cases, the extreme_words and doppler_saturation ca
      - 5, 10, 21, 26
 
 The draw did not move, since no RTL changed. Mutant 23 (residual_rounding upper_mask bit 5 inverted) was caught
-only by the 24-symbol full-scale case, and the brief case was sized so that it still is: its peak has bit 21 set
+only by the 24-symbol full-scale case, and the quick case was sized so that it still is: its peak has bit 21 set
 below saturation at shift 12. Seven mutants that mutants-3 recorded against fifo_full or bist are now recorded
 against reset_traffic or ahb. The bar for all modules is met with no margin, so a fifth
 survivor would fail it, and the four that remain cannot be answered with tests.

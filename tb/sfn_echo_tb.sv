@@ -1665,7 +1665,7 @@ module sfn_echo_tb;
   endtask
 
   // TESTS
-  // The brief cases keep what their full versions check at a fraction of the bench time. A full
+  // The quick cases keep what their full versions check at a fraction of the bench time. A full
   // version runs with +case=NAME, for example +test=workload +case=workload.
   task automatic test_workload(input string name);
     expect_pilot_ready = 1'b1;
@@ -2946,10 +2946,10 @@ module sfn_echo_tb;
     start_clocks_and_resets();
     if (!$value$plusargs("case=%s", chosen)) chosen = "";
     case (test)
-      "workload": test_workload(chosen == "" ? "workload_brief" : chosen);
-      "short_integrations": names = '{"short_integrations", "short_integrations_several_brief"};
-      "full_scale": names = '{"full_scale_brief", "extreme_words"};
-      "doppler": names = '{"doppler_wrap", "doppler_loop_brief", "doppler_saturation"};
+      "workload": test_workload(chosen == "" ? "workload_quick" : chosen);
+      "short_integrations": names = '{"short_integrations", "short_integrations_several_quick"};
+      "full_scale": names = '{"full_scale_quick", "extreme_words"};
+      "doppler": names = '{"doppler_wrap", "doppler_loop_quick", "doppler_saturation"};
       "stream_errors": names = '{"stream_errors"};
       "fifo_full": test_fifo_full();
       "ahb": test_ahb();
