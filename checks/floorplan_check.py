@@ -60,6 +60,39 @@ def memories(block):
     return found
 
 
+# Routed wires as centre-line segments, from the wire's encoding: (layer, x1, y1, x2, y2) for each pair of points on
+# a path, and one zero-length segment on the upper layer of each via.
+def wire_segments(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    last = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            return
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                  odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer().getName()
+            last = None
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            x, y = decoder.getPoint()[:2]
+            if last is not None:
+                yield layer, min(last[0], x), min(last[1], y), max(last[0], x), max(last[1], y)
+            last = (x, y)
+        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            top = via.getTopLayer() if via is not None else None
+            if top is not None and last is not None:
+                layer = top.getName()
+                yield layer, last[0], last[1], last[0], last[1]
+
+
+def segment_in(segment, box):
+    _, x1, y1, x2, y2 = segment
+    return x1 <= box.xMax() and box.xMin() <= x2 and y1 <= box.yMax() and box.yMin() <= y2
+
+
 # UTILIZATION
 def check_utilization(db, target, tolerance, aspect):
     block = db.getChip().getBlock()
@@ -100,11 +133,7 @@ def check_keepout(block, tech, size):
         wire = net.getWire()
         if wire is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            wires += boxes_overlap(rect(shape), keepout)
+        wires += sum(segment_in(segment, keepout) for segment in wire_segments(wire))
     judge("keep-out wires", wires == 0, f"{wires} signal shapes inside")
     pins = [bterm.getName() for bterm in block.getBTerms() for bpin in bterm.getBPins()
             for box in bpin.getBoxes() if boxes_overlap(rect(box), keepout)]
@@ -220,12 +249,7 @@ def check_layers(block, tech, settings):
                           for sbox in swire.getWires())
         wire = net.getWire()
         if wire is not None:
-            shapes_itr = odb.dbWireShapeItr()
-            shapes_itr.begin(wire)
-            shape = odb.dbShape()
-            while shapes_itr.next(shape):
-                layer = shape.getTechLayer()
-                shapes += layer is not None and layer.getName() == banned
+            shapes += sum(segment[0] == banned for segment in wire_segments(wire))
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
             shapes += sum(box.getTechLayer().getName() == banned for box in bpin.getBoxes())

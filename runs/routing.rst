@@ -114,3 +114,23 @@ Detailed routing started from this database against the rule of starting only wi
 nearly met, because this pass must reach a routed GDS and a full sign-off run to count every class of violation.
 The next floorplan has to give the accumulator channel more room (a wider channel between the rows, or the banks
 in one row along the north edge) before routing is judged again.
+
+route-6
+-------
+
+Detailed routing of route-5 on 10 threads took 1 hour 18 minutes, 13 minutes of it for the first pass::
+
+    [INFO DRT-0199]   Number of violations = 48571.     (first pass)
+    [INFO DRT-0199]   Number of violations = 14310.     (first optimization pass, 20 minutes)
+    [INFO DRT-0199]   Number of violations = 355.       (fourth)
+    [INFO DRT-0199]   Number of violations = 9.         (21st to 30th)
+    Total wire length = 6214599 um.
+    Total number of vias = 685492.
+    [INFO ANT-0002] Found 372 net violations.
+    [INFO ANT-0001] Found 406 pin violations.
+
+The nine violations left are Metal4 shorts between x = 1,127 and 1,146 um at y = 1,427 to 1,448 um, on the top edge
+of accumulator bank 3, where the channel's wires meet the bank's Metal4 supply pins. Antenna violations were not
+repaired in this pass (one repair round would have rerouted every touched net). During pin access the router
+warned that 400 pins of accumulator banks 2 and 3 and residual banks 0 and 1 lie off its routing grid
+(DRT-0418); it found access points for all of them. The picture is runs/routed.png.

@@ -179,3 +179,12 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      - 2,706,986 (62%)
      - routing.rst
+   * - route-6
+     - detailed route and GDS
+     - see signoff-1
+     -
+     - see signoff-1
+     - 0 (detailed)
+     - 9 Metal4 shorts, 372 antenna nets
+     - 2,706,986 (62%)
+     - routing.rst
