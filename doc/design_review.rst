@@ -79,13 +79,15 @@ README's table of open items.
        macro clock lead about 570 input pins need a delay cell each.
      - Macro clock lead of about 0.7 to 0.9 ns at the slow corner from buffer stages, checked at both corners.
      - Macro clock lead after the tree in runs/clock_tree.rst (cts-2: 0.54 to 0.81 ns slow, 0.28 to 0.44 ns fast;
-       the accumulator banks stay near 0.55 ns), make clock-report, and routed hold in the sign-off run
+       the accumulator banks stay near 0.55 ns); routed, make clock-report gives 0.46 to 0.75 ns slow and 0.24 to
+       0.35 ns fast (runs/clock_tree.rst, clock-3), and signoff-1 misses hold by 0.19 ns on A_BIST pins only
    * - R10
      - medium
      - A product copy feeding four sites drives 8 select pins and its scan output, 9 loads against the Liberty
        fanout limit of 8.
      - At most three sites per copy.
-     - Fanout in the sign-off electrical check on the routed design, after scan stitching
+     - Fanout in the sign-off electrical check on the routed design, after scan stitching (signoff-1: the fanout
+       items pass; slew and capacitance fail)
    * - R11
      - medium
      - The unit table left out buffer trees under the fanout limit and hold cells, about 3,500 cells.

@@ -53,3 +53,40 @@ three and one stage. The accumulator branch reaches its banks on the north edge 
 after the target, because it crosses 1.6 mm from the pin. Repeaters of sg13g2_buf_16 every 400 um in place of the
 repair's own made it slower (1.77 ns), so the repair's repeaters stay. The accumulator lead of about 0.6 ns is short
 of the planned 0.7 to 0.9 ns, and hold repair covers the difference at those banks.
+
+clock-3, routed
+---------------
+
+``make clock-report`` on the routed database with sign-off's extracted parasitics (signoff-1), one corner a session::
+
+    core_clk arrivals: insertion 1.782 / 2.009 / 2.463 ns (min / mean / max, 11065 registers), skew 0.681 ns;
+      at ports skew 0.483 ns over 221 registers, 0.331 ns at most from the mean
+    fe_clk arrivals: insertion 0.768 / 0.950 / 1.267 ns, skew 0.498 ns
+    hclk arrivals: insertion 0.712 / 0.725 / 0.743 ns, skew 0.031 ns
+    macro clock lead: 0.459 to 0.753 ns over 10 SRAMs, band 0.7 to 0.9 ns at the slow corner
+    macro clock lead: 0.239 to 0.352 ns over 10 SRAMs, band 0.2 to 0.4 ns at the fast corner
+    (fast) core_clk arrivals: insertion 0.791 / 0.888 / 1.201 ns, skew 0.410 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Lead, slow (ns)
+     - Lead, fast (ns)
+   * - accumulator 0 and 2
+     - 0.46
+     - 0.24
+   * - accumulator 1 and 3
+     - 0.62
+     - 0.30
+   * - residual 0 to 3
+     - 0.65 to 0.66
+     - 0.32 to 0.33
+   * - pilot 0 and 1
+     - 0.75
+     - 0.35
+
+After routing the lead of every bank came out 0.1 to 0.2 ns shorter than on placement parasitics, and eight of the ten banks
+miss the planned band at the slow corner, the accumulator banks by up to 0.24 ns. The fast corner is within its
+band. The check fails, and the miss stands in signoff/pending. The delay chains were sized on placement parasitics;
+sizing them again on the routed clock (an ECO on the macro branches) is the fix.

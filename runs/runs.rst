@@ -188,3 +188,12 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 9 Metal4 shorts, 372 antenna nets
      - 2,706,986 (62%)
      - routing.rst
+   * - signoff-1
+     - full sign-off run (stopped during DRC)
+     - -2.112 (182 endpoints)
+     - -85.29
+     - -0.194 (fast)
+     -
+     - 14 routing, 2 LVS shorts, 372 antenna nets
+     - 2,706,986 (62%)
+     - signoff.rst

@@ -135,3 +135,19 @@ Not checked
   in that they keep every flop out of reset.
 - The link trace treats only buffers, delay cells and assignments as transparent, so an inverter pair inserted by a
   later stage would fail it although the shift would pass.
+
+scan-3, routed netlist
+----------------------
+
+``make scan-sim`` on 6_final.v of the routed run (route-6), with the chain file of its stitch stage::
+
+    SCAN LINKS chain 0 (core_clk): 1844 in the file, 1844 linked, ok      (and the same for chains 1 to 7)
+    SCAN shifting 3754 cycles of 40.0 ns, test_mode=1, scan_en=1, resets inactive
+    SCAN chain 0: length 1844, 1910 bits compared, 0 mismatches
+    SCAN chain 5: length 1845, 1909 bits compared, 0 mismatches
+    SCAN chain 6: length 603, 3151 bits compared, 0 mismatches
+    SCAN chain 7: length 132, 3622 bits compared, 0 mismatches
+    SCAN PASS 8 chains
+
+The shift took 677 s beside the sign-off run. scan-sim-bad was not repeated on this netlist; it ran on the stitched
+netlist (see above).
