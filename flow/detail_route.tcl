@@ -7,6 +7,8 @@ read_constraints
 # FILL
 # Plain fill goes in before routing; decap cells are left out, since the kit's decaps break its rules beside some cells.
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+# Fill cells come after the grid was connected, so their supply pins join VDD and VSS here.
+global_connect
 check_placement -verbose
 
 # DETAILED ROUTING

@@ -11,6 +11,10 @@ if {![design_is_routed]} {
   error "final: the design has unrouted nets"
 }
 
+# SUPPLIES
+# Every cell, fill included, on VDD and VSS.
+global_connect
+
 # VIEWS
 write_db $build/6_final.odb
 write_def $build/6_final.def
