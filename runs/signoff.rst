@@ -69,7 +69,7 @@ What failed, and why
        routed database with that connection, ``signoff run --only grid`` passes 7 of 7 (fix-1).
    * - ir
      - error: 3,964 cells without a supply net
-     - the same cause as grid
+     - the same cause as grid; ir passes on the connected copy (fix-1)
    * - routing
      - 4 supply shorts, 10 Metal4 shorts and 6 TopMetal1 spacing violations
      - the detailed router's last violations at the top edge of accumulator bank 3
@@ -81,11 +81,10 @@ What failed, and why
 What was not run
 ----------------
 
-The DRC deck was still running (two of its six rule groups finished) when the session had to end, so the run
+The DRC deck was still running (three of its six rule groups finished, after 40 minutes) when the session had to end, so the run
 was stopped before drc, goals, levels, faults and record reported, and it gave no verdict and wrote no
 runs/signoff.csv. DRC of the routed GDS, the goals (checked in the bench run: 19,244, 3 and 8 cycles) and the
-record are left for the next ``make signoff``. ir was run again on the connected copy (fix-1, below) only as far as
-the session allowed.
+record are left for the next ``make signoff``.
 
 fix-1
 -----
@@ -95,6 +94,7 @@ final stage. We ran the final stage once more on a copy of the routed database, 
 cells and changes no geometry, and ran ``signoff run --only grid,ir`` on that copy::
 
     PASS  grid         7 of 7 items passed, 169 s
-IR_LINE
+    PASS  ir           2 of 2 items passed, 951 s
+            note: static, with ideal supplies: VSS over its 96 pin shapes on TopMetal1; VDD over its 93 pin shapes on TopMetal1
 
 A full run on a database rebuilt by ``make signoff`` must confirm both.
