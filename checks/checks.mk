@@ -95,5 +95,9 @@ floorplan-check-routed-bad:
 	grep "^FAIL scan enable" $(BAD)/controls.log
 	grep "^FAIL scan chain .*ends on the synchroniser stage" $(BAD)/controls.log
 	grep "^FAIL scan chain .*clocked from" $(BAD)/controls.log
+	$(CHECK_PYTHON) $(SFN_ROOT)/checks/faults.py lowered-bank --input $(FINAL_ODB) --output $(BAD)/lowered.odb \
+	  > $(BAD)/lowered_fault.log 2>&1
+	! $(FLOORPLAN_CHECK) --placed $(BAD)/lowered.odb > $(BAD)/lowered.log 2>&1
+	grep "^FAIL accumulator top row on the top edge" $(BAD)/lowered.log
 	@echo "floorplan-check-routed-bad: swapped scan inputs, a scan enable from test_mode, a chain ending on a" \
-	  "synchroniser stage and a chain off its planned clock fail, as they must"
+	  "synchroniser stage, a chain off its planned clock and a bank a row below the top edge fail, as they must"

@@ -96,9 +96,23 @@ def withdrawn_gds(path):
     return f"{path} holds {WITHDRAWN} under sfn_echo"
 
 
+# LOWERED BANK
+# Accumulator bank 0 moved down by one row (3.78 um): more than the one track that the flush rule allows.
+def lowered_bank(block):
+    bank = next(inst for inst in block.getInsts() if inst.getMaster().isBlock()
+                and re.search(r"u_accumulator.g_bank\\?\[0\\?\]", inst.getName()))
+    x, y = bank.getLocation()
+    status = bank.getPlacementStatus()
+    bank.setPlacementStatus("PLACED")
+    bank.setLocation(x, y - 3780)
+    bank.setPlacementStatus(status)
+    return f"{bank.getName()} moved from y {y} to {y - 3780}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a spoiled copy of a layout for the checks' failing runs.")
-    parser.add_argument("fault", choices=["swap-scan-inputs", "scan-controls", "late-macro-clock", "withdrawn-gds"])
+    parser.add_argument("fault", choices=["swap-scan-inputs", "scan-controls", "late-macro-clock", "lowered-bank",
+                                                   "withdrawn-gds"])
     parser.add_argument("--input", type=Path)
     parser.add_argument("--output", type=Path, required=True)
     parser.add_argument("--plan", type=Path, help="chain plan to spoil along with the database")
@@ -118,6 +132,8 @@ def main():
         change = scan_controls(block, args.plan, args.plan_output)
     elif args.fault == "swap-scan-inputs":
         change = swap_scan_inputs(block)
+    elif args.fault == "lowered-bank":
+        change = lowered_bank(block)
     else:
         change = late_macro_clock(block)
     odb.write_db(db, str(args.output))

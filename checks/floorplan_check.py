@@ -193,14 +193,19 @@ def check_macros(block, tech, banks, spacing):
              if orient[(role, bank)] != planned]
     judge("macro orientations", not wrong, f"not as planned: {wrong}" if wrong else "as planned")
 
+    # A bank row at a top or bottom edge may stand off it by less than one Metal3 track (0.42 um), by which the flow
+    # moves it so that a track runs through the middle of its pins.
+    track = round(0.42 * micron)
     flush = {
-        "accumulator top row on the top edge": all(box[("accumulator", b)].yMax() == core.yMax() for b in (0, 1)),
-        "residual bottom row on the bottom edge": all(box[("residual", b)].yMin() == core.yMin() for b in (2, 3)),
+        "accumulator top row on the top edge":
+            all(0 <= core.yMax() - box[("accumulator", b)].yMax() < track for b in (0, 1)),
+        "residual bottom row on the bottom edge":
+            all(0 <= box[("residual", b)].yMin() - core.yMin() < track for b in (2, 3)),
         "residual east column on the east edge": all(box[("residual", b)].xMax() == core.xMax() for b in (1, 3)),
         "pilot banks on the west edge": all(box[("pilot", b)].xMin() == core.xMin() for b in (0, 1)),
     }
     for name, passed in flush.items():
-        judge(name, passed, "flush" if passed else "not flush")
+        judge(name, passed, "at the edge, within one Metal3 track" if passed else "not at the edge")
 
     order = {
         "accumulator bank order": box[("accumulator", 0)].xMin() < box[("accumulator", 1)].xMin()

@@ -1,6 +1,6 @@
 source $::env(SFN_ROOT)/flow/load.tcl
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints
 

@@ -70,7 +70,15 @@ set margin_y $row_height
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]] \
   -core_area [list $margin_x $margin_y [expr {$width + $margin_x}] [expr {$height + $margin_y}]]
-source $platform/make_tracks.tcl
+# TRACKS
+# The platform's tracks (0.42 um across on Metal2 and Metal4, 0.48 um up on Metal3 and Metal5) miss the cells' grid of
+# 0.48 um sites and 3.78 um rows. Here every layer up to Metal5 runs on that grid, 0.48 um across and 0.42 um up, so
+# that cell pins lie on tracks; the top metals keep the platform's tracks.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # ROUTING LAYERS
 # Signals use Metal2 to TopMetal1; Metal1 holds the cell pins and rails, and TopMetal2 is left to the level above.

@@ -14,20 +14,22 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/sfn_echo/base
 SDC := $(SFN_ROOT)/constraints/func.sdc $(SFN_ROOT)/constraints/sfn_echo.sdc
 STAGE_TIME = /usr/bin/time -f "$(notdir $@) %e s" -a -o $(SFN_BUILD)/times.txt
 
-.PHONY: synth floorplan place cts route final handoff ci-flow floorplan-check withdrawn-check clean-flow FORCE
+.PHONY: synth floorplan place cts route eco final handoff ci-flow floorplan-check withdrawn-check clean-flow FORCE
 
 synth: $(SFN_BUILD)/1_synth.v
 floorplan: $(SFN_BUILD)/2_4_grid.odb
 place: $(SFN_BUILD)/3_3_detail.odb
 cts: $(SFN_BUILD)/4_3_repair.odb
 route: $(SFN_BUILD)/5_2_route.odb
+eco: $(SFN_BUILD)/5_3_eco.odb
 final: $(SFN_BUILD)/6_final.gds
 
 # INPUT CONTENT
 # A stage's stamp changes only when the content of its inputs changes, so an edit that restores a file redoes nothing.
+# It holds the hashes alone, without the paths, so that a build folder can be moved or copied.
 $(SFN_BUILD)/inputs/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
+	@sha256sum $(INPUTS_$*) | cut -d ' ' -f 1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SFN_BUILD)/inputs/synth.sha $(SFN_BUILD)/inputs/floorplan.sha: $(SFN_BUILD)/memory.mk
@@ -44,7 +46,8 @@ INPUTS_cts = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/cts.tcl
 INPUTS_macro_clock = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/macro_clock.tcl
 INPUTS_repair = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/repair.tcl
 INPUTS_global_route = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/global_route.tcl
-INPUTS_detail_route = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/detail_route.tcl
+INPUTS_detail_route = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/routing.tcl $(SFN_ROOT)/flow/detail_route.tcl
+INPUTS_eco = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/routing.tcl $(SFN_ROOT)/flow/eco.tcl
 INPUTS_final = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/final.tcl
 
 # MEMORY LIST
@@ -101,8 +104,13 @@ $(SFN_BUILD)/5_1_grt.odb: $(SFN_BUILD)/4_3_repair.odb $(SFN_BUILD)/inputs/global
 $(SFN_BUILD)/5_2_route.odb: $(SFN_BUILD)/5_1_grt.odb $(SFN_BUILD)/inputs/detail_route.sha
 	$(STAGE_TIME) openroad -no_init -threads $(ROUTE_CORES) -exit -log $(SFN_BUILD)/5_2_route.log $(SFN_ROOT)/flow/detail_route.tcl
 
+# The last misses on the routed wires are repaired by a scripted ECO: extraction, repair, and routing of the changed
+# nets only.
+$(SFN_BUILD)/5_3_eco.odb: $(SFN_BUILD)/5_2_route.odb $(SFN_BUILD)/inputs/eco.sha
+	$(STAGE_TIME) openroad -no_init -threads $(ROUTE_CORES) -exit -log $(SFN_BUILD)/5_3_eco.log $(SFN_ROOT)/flow/eco.tcl
+
 # FINAL VIEWS
-$(SFN_BUILD)/6_final.odb $(SFN_BUILD)/6_final.def $(SFN_BUILD)/6_final.v &: $(SFN_BUILD)/5_2_route.odb $(SFN_BUILD)/inputs/final.sha
+$(SFN_BUILD)/6_final.odb $(SFN_BUILD)/6_final.def $(SFN_BUILD)/6_final.v &: $(SFN_BUILD)/5_3_eco.odb $(SFN_BUILD)/inputs/final.sha
 	QT_QPA_PLATFORM=offscreen $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/6_final.log $(SFN_ROOT)/flow/final.tcl
 
 # The layout technology names its LEFs relative to the DEF's folder, so it is made there.

@@ -3,6 +3,7 @@ source $::env(SFN_ROOT)/flow/load.tcl
 read_db $build/4_3_repair.odb
 set ::clock_tree_built 1
 read_constraints
+# The test controls stay free, so that shift paths get hold repair in the functional clocks.
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -15,6 +16,25 @@ proc report_slack {label} {
   }
 }
 
+# Global routing runs with -allow_congestion, so that a congested result is written and can be read. The overflow is
+# taken from the router's own total line: the first route must print one, and each later incremental route or antenna
+# repair that prints one replaces it. The stage fails at its end while any overflow is left.
+set ::overflow ""
+proc routed {label script} {
+  utl::teeStringBegin
+  uplevel #0 $script
+  set log [utl::teeStringEnd]
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log]
+  if {[llength $totals]} {
+    set ::overflow [lindex $totals end]
+    puts "$label: overflow $::overflow"
+  } elseif {$::overflow eq ""} {
+    error "$label: no overflow total in the router's report"
+  } else {
+    puts "$label: the router printed no total; overflow stays $::overflow"
+  }
+}
+
 # GLOBAL ROUTING
 # Half of Metal2 is kept for pin access and a third of Metal3. The upper layers keep their whole capacity, since
 # Metal5 is the only horizontal layer over the SRAMs and the accumulator's wires cross them (route-2).
@@ -22,19 +42,33 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-# About 700 to 1,000 of overflow over the accumulator banks stays however many iterations run (route-3), so it is left
-# to the detailed router.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/5_1_congestion.rpt -verbose
+routed "global route" {global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $build/5_1_congestion.rpt -verbose}
 estimate_parasitics -global_routing
 report_slack "global route"
 
 # REPAIR
-# Timing is repaired before the route (4_3_repair). A repair here needs an incremental route, which took over
-# 15 minutes in the congested corner without ending (route-3), so this pass leaves the remaining misses to an ECO.
+# Slew, load and setup are repaired on the routed wires' parasitics, at both corners, then hold. Each repair is
+# legalized and its moved nets routed again.
+proc reroute_moved {} {
+  global_route -start_incremental
+  detailed_placement
+  routed "incremental route" {global_route -end_incremental -allow_congestion}
+  estimate_parasitics -global_routing
+}
+repair_design -slew_margin 10 -cap_margin 10
+reroute_moved
+report_slack "design repaired"
+repair_timing -setup -repair_tns 100
+reroute_moved
+report_slack "setup repaired"
+repair_timing -hold -hold_margin 0.03
+reroute_moved
+report_slack "hold repaired"
 
 # ANTENNAS
-# Each round of antenna repair here reran the congested global route for over ten minutes (route-4), so the
-# violations are only counted here and repaired once the wires are final.
+# Diodes go in beside the gates of each net over the ratio, with a margin of 30%, and their nets are routed again.
+routed "antenna repair" {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30}
 check_antennas -report_file $build/5_1_antennas.rpt
 
 estimate_parasitics -global_routing
@@ -44,3 +78,8 @@ report_design_area
 
 write_guides $build/5_1_route.guide
 write_db $build/5_1_grt.odb
+
+# Detailed routing starts only from a global route without overflow.
+if {$::overflow != 0} {
+  error "global route: overflow $::overflow after repair; 5_1_grt.odb is written for reading, but the stage fails"
+}

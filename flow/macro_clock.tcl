@@ -17,10 +17,12 @@ set lead 0.80
 sta::worst_slack_cmd max
 set register_mean [mean_clock_arrival core_clk slow]
 set target [expr {$register_mean - $lead}]
-set tap [[[$block findInst clock_input_buffer_core_clk] findITerm X] getNet]
+# The branches are fed from the clock pin's own net, beside the input buffer of the register tree: the accumulator
+# banks lie furthest from the pin, and their branch reached the target only without that buffer's delay (cts-2).
+set tap [[[$block findInst clock_input_buffer_core_clk] findITerm A] getNet]
 puts "macro clock: register mean [format %.3f $register_mean] ns at slow, macro target [format %.3f $target] ns"
 
-set driver_master [[ord::get_db] findMaster sg13g2_buf_8]
+set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
 
@@ -57,8 +59,8 @@ proc group_arrival {group} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Each group's tap buffer stands beside the clock input buffer, so that the register tree's root net takes only its
-# input pin and not the long wire to the group.
+# Each group's tap buffer stands beside the clock input buffer, so that the pin's net takes only its input pin and not
+# the long wire to the group.
 set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
 lassign [[$block findInst clock_input_buffer_core_clk] getLocation] tap_x tap_y
 

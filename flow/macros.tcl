@@ -15,6 +15,10 @@ proc grid {microns} {
   return [expr {$units - $units % $step}]
 }
 
+# The accumulator's logic channel holds the read registers, the bank mux, the adders and the write registers of four
+# 64-bit banks, and the BIST buses of all four. At 130 um its wires spilled onto Metal5 over the banks and global
+# routing overflowed by 695 at the channel's mouths (route-6), so it is wider now.
+set acc_channel [grid 200]
 set channel [grid 130]
 # The gaps between bank columns carry the channels' wires to the logic below. At 40 um the accumulator gap and the
 # area under it overflowed in global routing (route-1), so the columns stand further apart.
@@ -25,11 +29,52 @@ set acc_height [[[dict get $memories accumulator 0] getMaster] getHeight]
 set bank_width [[[dict get $memories residual 0] getMaster] getWidth]
 set bank_height [[[dict get $memories residual 0] getMaster] getHeight]
 
+# PIN TRACKS
+# Every SRAM signal pin is a 0.26 um square on Metal2 at the bank's pin edge. A bank's height is moved, by less than
+# one track, so that a Metal3 track runs through the middle of its pins; off the tracks, the router reached some pins
+# only from off-grid points (DRT-0418 on 400 pins, route-6).
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer Metal3]] getGridPatternY 0] pin_track_origin - pin_track
+proc pin_middle {master} {
+  set middles {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMin] == 0} {
+          lappend middles [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set middles [lsort -unique -integer $middles]
+  if {[llength $middles] != 1} {
+    error "macros: [$master getName] has pin middles $middles, expected one height"
+  }
+  return [lindex $middles 0]
+}
+# y: the bank's lower edge as placed; orient R0 puts the pins at the bottom, MX at the top. direction -1 moves the bank
+# down to the next track, +1 up.
+proc on_track {y master orient direction} {
+  set middle [pin_middle $master]
+  if {$orient eq "MX"} {
+    set middle [expr {[$master getHeight] - $middle}]
+  }
+  set rest [expr {($y + $middle - $::pin_track_origin) % $::pin_track}]
+  if {$direction < 0} {
+    return [expr {$y - $rest}]
+  }
+  return [expr {$y + ($::pin_track - $rest) % $::pin_track}]
+}
+
 # ACCUMULATOR
-# Banks 0 and 1 sit flush with the top edge, pins down; banks 2 and 3 face them across the logic channel.
-set left [expr {[$core xMin] + [grid 60]}]
-set top_row [expr {[$core yMax] - $acc_height}]
-set bottom_row [expr {$top_row - $channel - $acc_height}]
+# Banks 0 and 1 sit at the top edge, pins down; banks 2 and 3 face them across the logic channel. The block starts
+# 200 um from the west edge, so that both ends of the channel open onto placement area.
+set acc_master [[dict get $memories accumulator 0] getMaster]
+set left [expr {[$core xMin] + [grid 200]}]
+set top_row [on_track [expr {[$core yMax] - $acc_height}] $acc_master R0 -1]
+set bottom_row [on_track [expr {$top_row - $acc_channel - $acc_height}] $acc_master MX -1]
 foreach {bank column y orient} [list 0 0 $top_row R0 1 1 $top_row R0 2 0 $bottom_row MX 3 1 $bottom_row MX] {
   set x [expr {$left + $column * ($acc_width + $acc_gap)}]
   place_macro -macro_name [[dict get $memories accumulator $bank] getName] \
@@ -40,8 +85,9 @@ set acc_bottom $bottom_row
 # RESIDUAL
 # Banks 2 and 3 sit flush with the bottom edge, pins up; banks 0 and 1 face them from above.
 set right [expr {[$core xMax] - 2 * $bank_width - $bank_gap}]
-set bottom_row [$core yMin]
-set top_row [expr {$bottom_row + $bank_height + $channel}]
+set bank_master [[dict get $memories residual 0] getMaster]
+set bottom_row [on_track [$core yMin] $bank_master MX 1]
+set top_row [on_track [expr {$bottom_row + $bank_height + $channel}] $bank_master R0 1]
 foreach {bank column y orient} [list 0 0 $top_row R0 1 1 $top_row R0 2 0 $bottom_row MX 3 1 $bottom_row MX] {
   set x [expr {$right + $column * ($bank_width + $bank_gap)}]
   place_macro -macro_name [[dict get $memories residual $bank] getName] \
@@ -51,8 +97,9 @@ foreach {bank column y orient} [list 0 0 $top_row R0 1 1 $top_row R0 2 0 $bottom
 # PILOT STORE
 # Both banks sit flush with the west edge, midway between the bottom edge and the accumulator, pins facing each other.
 set middle [expr {([$core yMin] + $acc_bottom) / 2}]
-set bottom_row [grid [expr {double($middle - $channel / 2 - $bank_height) / $micron}]]
-set top_row [expr {$bottom_row + $bank_height + $channel}]
+set pilot_master [[dict get $memories pilot 0] getMaster]
+set bottom_row [on_track [grid [expr {double($middle - $channel / 2 - $bank_height) / $micron}]] $pilot_master MX -1]
+set top_row [on_track [expr {$bottom_row + $bank_height + $channel}] $pilot_master R0 1]
 foreach {bank y orient} [list 0 $top_row R0 1 $bottom_row MX] {
   place_macro -macro_name [[dict get $memories pilot $bank] getName] \
     -location [list [expr {double([$core xMin]) / $micron}] [expr {double($y) / $micron}]] -orientation $orient -exact

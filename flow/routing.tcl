@@ -1,0 +1,48 @@
+# Procedures shared by the routed stages (detailed routing and the routed ECO).
+
+# Antenna violations as the checker counts them: nets over the ratio, read from its own summary line.
+proc antenna_nets {report} {
+  utl::teeStringBegin
+  check_antennas -report_file $report
+  set log [utl::teeStringEnd]
+  if {![regexp {Found (\d+) net violations} $log -> nets]} {
+    error "antennas: no net count in the checker's summary"
+  }
+  return $nets
+}
+
+# Plain fill; decap cells are left out, since the kit's decaps break its rules beside some cells. Fill comes after the
+# grid was connected, so its supply pins join VDD and VSS here.
+proc place_fill {} {
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+}
+
+# Nets that the routed wires put over the antenna ratio get diodes, in room freed by taking the fill out, and are
+# routed again; two rounds at most. The count at the end goes to the stage's log and report.
+proc repair_routed_antennas {stage route_arguments} {
+  for {set round 1} {$round <= 2} {incr round} {
+    set nets [antenna_nets $::build/${stage}_antennas_$round.rpt]
+    puts "antennas: $nets nets over the ratio after routing round $round"
+    if {$nets == 0} {
+      break
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    place_fill
+    detailed_route {*}$route_arguments
+  }
+  set nets [antenna_nets $::build/${stage}_antennas.rpt]
+  puts "antennas: $nets nets over the ratio at the end of the stage"
+  return $nets
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts "$label: $corner setup [format %.3f $setup] hold [format %.3f $hold] ns"
+  }
+}
