@@ -441,9 +441,10 @@ frozen figures stand in flow/outline.txt.
      - Place
      - Reason
    * - accumulator banks 0 to 3
-     - 2 x 2 on the north edge, banks 0 and 1 flush with it, pins facing across a 130 um logic channel, 150 um
-       between the columns
-     - the bank mux and adder sit in the channel, and the column gap carries its wires south
+     - 2 x 2 on the north edge, 200 um from the west edge, banks 0 and 1 at the edge, pins facing across a 200 um
+       logic channel, 150 um between the columns
+     - the bank mux and adder sit in the channel; the column gap and both open ends of the channel carry its wires
+       to the rest of the block (a 130 um channel ending 60 um from the west edge overflowed in global routing)
    * - residual banks 0 to 3
      - 2 x 2 in the south-east corner, flush with the east and south edges, pins facing across a 130 um channel,
        100 um between the columns
@@ -464,6 +465,11 @@ frozen figures stand in flow/outline.txt.
      - south edge, within 20 um of the core's middle
      - the root of its tree is at the centre of its registers
 
+A bank row at the core's top or bottom edge stands off it by less than one track, and every bank's height is chosen
+so that a Metal3 track runs through the middle of its pins, which are 0.26 um squares on Metal2 at the pin edge.
+All routing layers up to Metal5 have tracks on the cells' grid, 0.48 um across and 0.42 um up; the platform's
+default tracks miss the 0.48 um sites on Metal2 and Metal4.
+
 Soft blockages keep placement out of the column gaps and out of the first 40 um of each channel mouth. Signals route
 on Metal2 to TopMetal1, with Metal1 for cell pins and rails. TopMetal2 is left to the chip. The grid has Metal1 rails
 and TopMetal1 straps 2.2 um wide at a 75.6 um pitch, which are the block's supply pins. Each SRAM gets Metal5
@@ -477,13 +483,35 @@ at most 8 sinks, since Liberty's fanout limit of 8 binds clocks too, and with re
 clock gates are sinks of the ungated tree and roots of their own.
 
 The SRAM A_CLK pins are not sinks of the register tree. The banks of each role hang on a branch of their own: a tap
-buffer beside the core_clk input buffer, repeaters to a driver at the centre of the banks' clock pins, a buffer
-beside each pin, and a chain of buffers ahead of the driver that brings the branch to the register mean less
-0.80 ns at the slow corner. That is the macro clock lead of the SRAM timing above. The accumulator banks lie about
-1.6 mm from the clock pin, and their branch arrives later than that target even without a chain, so their lead is
-shorter (runs record the figures). A_BIST_CLK stays on the register tree, since BIST is timed with the registers of
-the BIST port.
+buffer beside the core_clk input buffer, fed like it from the clock pin's net, repeaters to an sg13g2_buf_16 driver
+at the centre of the banks' clock pins, a buffer beside each pin, and a chain of buffers ahead of the driver that
+brings the branch to the register mean less 0.80 ns at the slow corner. That is the macro clock lead of the SRAM
+timing above. The accumulator banks lie about 1.5 mm from the clock pin, and their branch arrives about at that
+target without a chain. After routing, the ECO stage measures each branch's lead on the extracted wires and takes
+delay stages out of a chain whose lead is short of the band (runs record the figures). A_BIST_CLK stays on the
+register tree, since BIST is timed with the registers of the BIST port.
 
 The scan chains are stitched by location after global placement. The core chains take the core domain's scan flops
 in six strips of equal count from west to east, each up its west half and down its east half, so that it starts and
 ends near the south edge. A chain never ends on a synchroniser stage.
+
+Repair and routing
+------------------
+
+Timing is repaired at both corners in one session at three points, and the test controls are left free there, so
+that shift paths get hold repair in the functional clocks:
+
+- after the clock trees, on placement parasitics, with the SDC read again so that port budgets follow the trees
+  (setup, then hold with a margin of 0.03 ns);
+- at global route, on the global routes' parasitics: slew and load with 10% margins, setup, then hold. Each repair
+  is legalized and its moved nets are routed again. Antenna diodes (sg13g2_antennanp) then go in beside the gates
+  of every net over the ratio with a 30% margin. The stage fails while any overflow is left, so that detailed
+  routing never starts from an overflowed global route;
+- after detailed routing, in the ECO stage: the routed wires are extracted with the platform's rules and read with
+  sign-off's corner scale of the capacitance (1.12 at slow, 0.88 at fast), the macro clock branches are trimmed to
+  the lead band, then slew, load, setup and hold are repaired. Cells that the repair left as they were stay in
+  place; only nets whose pins changed lose their wires and are routed again.
+
+Fill (sg13g2_fill_2 and sg13g2_fill_1, no decap cells) goes in before detailed routing and is connected to the
+supplies. After each detailed route, nets that the final wires still put over the antenna ratio get diodes, in
+room freed by taking the fill out, and are routed again, for two rounds at most.

@@ -144,6 +144,35 @@ dict for {name pins} $after {
   incr rerouted
 }
 puts "eco: [llength $locked] cells kept in place, $rerouted nets changed"
+
+# The router reads back a wire point that carries an extension (its own off-grid pin access) as a diagonal to the
+# next path, and stops routing that net (DRT-1010, seen on the routed database of route-6). Such nets lose their
+# wires too and are routed again.
+proc has_extended_point {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      return 1
+    }
+  }
+}
+set extended 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [has_extended_point $wire]} {
+    odb::dbWire_destroy $wire
+    incr extended
+  }
+}
+puts "eco: $extended more nets with extended wire points routed again"
 global_route -end_incremental
 
 # DETAILED ROUTING

@@ -3,8 +3,8 @@ SFN_BUILD ?= $(SFN_ROOT)/build/sfn_echo
 SFN_RTL ?= $(sort $(wildcard $(SFN_ROOT)/rtl/*.sv))
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 6
-# Detailed routing is the longest stage and runs alone, so it takes more threads.
-ROUTE_CORES := 10
+# Detailed routing and the routed ECO are the longest stages and run alone, so they take all but one core.
+ROUTE_CORES := 14
 
 export SFN_ROOT SFN_BUILD FLOW_HOME NUM_CORES
 

@@ -40,7 +40,19 @@ proc routed {label script} {
 # Metal5 is the only horizontal layer over the SRAMs and the accumulator's wires cross them (route-2).
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
+set_global_routing_layer_adjustment Metal4-Metal5 0.0
+# TopMetal1's wires are 1.64 um wide at 1.64 um spacing, 3.28 um apart, but its tracks run at the LEF's pitch of
+# 2.28 um, so global routing counted about 1.44 times the room that the detailed router finds, and the router then
+# shorted wires over accumulator banks 2 and 3 (route-9). The adjustment takes that share and the straps' share.
+set_global_routing_layer_adjustment TopMetal1 0.35
+# Over the SRAMs, Metal4 is broken up by the banks' own obstructions and upright supply pins, and the detailed router
+# shorted wires to those pins there (route-9). A routing obstruction on Metal4 over every bank keeps both routers
+# off it, so that wires cross the banks on Metal5 and TopMetal1 or pass beside them.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [memory_instances [find_memories]] {
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 routed "global route" {global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $build/5_1_congestion.rpt -verbose}

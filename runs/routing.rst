@@ -134,3 +134,100 @@ of accumulator bank 3, where the channel's wires meet the bank's Metal4 supply p
 repaired in this pass (one repair round would have rerouted every touched net). During pin access the router
 warned that 400 pins of accumulator banks 2 and 3 and residual banks 0 and 1 lie off its routing grid
 (DRT-0418); it found access points for all of them. The picture is runs/routed.png.
+
+route-7
+-------
+
+Floorplan and flow of commit cdf9283 (same frozen RTL and outline). Three changes came from route-5 and route-6:
+
+- The accumulator channel is 200 um wide (130 before), and the block starts 200 um from the west edge (60 before),
+  so that both ends of the channel open onto placement area. The overflow of route-5 sat at the channel's mouths
+  beside the column gap (x 800 to 1,100 um and 1,600 to 1,800 um, y 1,300 to 1,700 um), where the channel's wires
+  turned south and spilled onto Metal5 over the banks.
+- Tracks up to Metal5 on the cells' grid (0.48 um across, 0.42 um up); the platform's tracks ran at 0.42 um across
+  on Metal2 and Metal4, off the 0.48 um sites.
+- Each bank's height is chosen so that a Metal3 track runs through the middle of its pins (route-6 had 400 pins off
+  the router's grid on the banks whose pins face up).
+
+The global-route stage now repairs on the global routes and puts in antenna diodes (``make route``, 6 threads,
+9 min)::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    Metal2          413142        196400           47.54%             0 /  0 /  0
+    Metal3          673559        317965           47.21%             0 /  0 /  0
+    Metal5         1155300        175373           15.18%             0 /  0 /  0
+    Total          3370906        832636           24.70%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:01:44
+    global route: slow setup -2.052 hold -0.251 ns
+    design repaired: slow setup -1.944 hold -0.355 ns
+    setup repaired: slow setup -0.018 hold -0.355 ns
+    [INFO RSZ-0046] Found 372 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    hold repaired: slow setup -0.018 hold 0.016 ns
+    hold repaired: fast setup 3.158 hold -0.070 ns
+    [INFO GRT-0012] Found 251 antenna violations.
+    [INFO GRT-0015] Inserted 80 diodes.
+    [INFO GRT-0012] Found 0 antenna violations.
+    global route final: slow setup -0.018 hold 0.017 ns
+    global route final: fast setup 3.144 hold -0.070 ns
+    Design area 2712315 um^2 62% utilization.
+
+No overflow, setup 18 ps short at the slow corner and one hold endpoint 70 ps short at the fast corner (the scan
+input of u_correlator.u_lane_odd.g_site[1].u_site.total_imag[9]), which the hold repair could not mend within its
+margin. That is timing nearly met, so detailed routing started from this database.
+
+route-8
+-------
+
+The same flow with a 260 um accumulator channel, run beside route-7 to judge the channel's width at global route::
+
+    Total          3374574        834136           24.72%             0 /  0 /  0
+    global route: slow setup -1.902 hold -0.397 ns
+    global route: fast setup 2.983 hold -0.212 ns
+
+Also without overflow, 0.15 ns better before repair but with worse hold. The run was stopped after this first
+route, since route-7 had already repaired to -0.018 ns; the 200 um channel stands.
+
+route-9
+-------
+
+Detailed routing of route-7 (commit cdf9283, 10 threads, beside other runs)::
+
+    [INFO DRT-0199]   Number of violations = 34712.     (first pass, 15 minutes)
+    [INFO DRT-0199]   Number of violations = 827.       (third optimization pass)
+    [INFO DRT-0199]   Number of violations = 620.       (seventh and eighth)
+    [INFO DRT-0199]   Number of violations = 600.       (ninth, 13 minutes for that pass alone)
+
+The DRC report of the fifth pass held 399 shorts, 255 Metal spacing and 13 cut spacing violations, nearly all
+between x = 1,300 and 1,700 um and y = 1,100 to 1,400 um, over and just below accumulator bank 3, on Metal4 and
+TopMetal1. On Metal4 the wires shorted to VDD and VSS, the banks' own upright supply pins (for example net36756
+against VDD at x = 1,300.9 um, y = 1,212 to 1,221 um); on TopMetal1 they shorted to each other, 96 of them on
+accumulator_read_data bits, the read registers' outputs that run south over the banks to the BIST read mux. Two
+causes stand out. TopMetal1's wires are 1.64 um wide at 1.64 um spacing, 3.28 um apart, while its tracks run at
+the LEF's pitch of 2.28 um, so global routing counted about 1.44 times the room that the router finds; and over
+the SRAMs Metal4 is broken up by the banks' obstructions and supply pins, which global routing counted as room.
+A region adjustment of Metal4 over the banks (tried beside this run) left the global routes over the banks as
+they were, so the run was stopped after the ninth pass in favour of route-10.
+
+route-10
+--------
+
+The global-route stage with a routing obstruction on Metal4 over every bank and a TopMetal1 adjustment of 0.35
+(for the 3.28 um wire pitch against 2.28 um tracks, and the straps)::
+
+    Metal4          886285        138824           15.66%             0 /  0 /  0
+    TopMetal1          92995          3893            4.19%             0 /  0 /  0
+    Total          3221281        857471           26.62%             0 /  0 /  0
+    global route: slow setup -1.981 hold -0.378 ns
+    setup repaired: slow setup -0.010 hold -0.378 ns
+    hold repaired: slow setup -0.010 hold 0.079 ns
+    hold repaired: fast setup 3.117 hold 0.003 ns
+    [INFO GRT-0012] Found 240 antenna violations.
+    [INFO GRT-0015] Inserted 107 diodes.
+    [INFO GRT-0012] Found 0 antenna violations.
+    global route final: slow setup -0.010 hold 0.079 ns
+    global route final: fast setup 3.117 hold -0.039 ns
+    Design area 2714191 um^2 62% utilization.
+
+No overflow; setup 10 ps short at the slow corner and hold 39 ps short at the fast corner after the antenna
+diodes, which the ECO stage repairs on the routed wires. Detailed routing started from this database.

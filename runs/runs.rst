@@ -197,3 +197,21 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 14 routing, 2 LVS shorts, 372 antenna nets
      - 2,706,986 (62%)
      - signoff.rst
+   * - route-7
+     - global route with repair and antenna diodes, 200 um accumulator channel (commit cdf9283)
+     - -0.018
+     -
+     - -0.070 (fast, one scan input)
+     - 0
+     - 0 antenna nets at global route
+     - 2,712,315 (62%)
+     - routing.rst
+   * - route-8
+     - first global route with a 260 um channel (stopped before repair)
+     - -1.902 (before repair)
+     -
+     - -0.397
+     - 0
+     -
+     -
+     - routing.rst
