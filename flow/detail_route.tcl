@@ -15,6 +15,6 @@ detailed_route {*}$route_arguments
 
 # ANTENNAS
 # Diodes went in at global routing with a margin. Nets that the final wires still put over the ratio get diodes here.
-repair_routed_antennas 5_2 $route_arguments
+repair_routed_antennas 5_2 $route_arguments 2
 
 write_db $build/5_2_route.odb

@@ -179,6 +179,7 @@ global_route -end_incremental
 set route_arguments [list -verbose 1 -output_drc $build/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30]
 place_fill
 detailed_route {*}$route_arguments
-repair_routed_antennas 5_3_eco $route_arguments
+# The ECO touches few nets, so one antenna round follows it.
+repair_routed_antennas 5_3_eco $route_arguments 1
 
 write_db $build/5_3_eco.odb

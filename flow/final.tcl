@@ -1,6 +1,7 @@
 source $::env(SFN_ROOT)/flow/load.tcl
 
-read_db $build/5_3_eco.odb
+# The routed database: the ECO stage's unless FINAL_FROM names another (flow/flow.mk).
+read_db $build/$::env(FINAL_FROM).odb
 set ::clock_tree_built 1
 read_constraints
 

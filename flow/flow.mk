@@ -110,7 +110,11 @@ $(SFN_BUILD)/5_3_eco.odb: $(SFN_BUILD)/5_2_route.odb $(SFN_BUILD)/inputs/eco.sha
 	$(STAGE_TIME) openroad -no_init -threads $(ROUTE_CORES) -exit -log $(SFN_BUILD)/5_3_eco.log $(SFN_ROOT)/flow/eco.tcl
 
 # FINAL VIEWS
-$(SFN_BUILD)/6_final.odb $(SFN_BUILD)/6_final.def $(SFN_BUILD)/6_final.v &: $(SFN_BUILD)/5_3_eco.odb $(SFN_BUILD)/inputs/final.sha
+# The final views come from the ECO stage. FINAL_FROM=5_2_route takes them from detailed routing instead, for a run
+# whose ECO did not converge; such a run names it in its record.
+FINAL_FROM ?= 5_3_eco
+export FINAL_FROM
+$(SFN_BUILD)/6_final.odb $(SFN_BUILD)/6_final.def $(SFN_BUILD)/6_final.v &: $(SFN_BUILD)/$(FINAL_FROM).odb $(SFN_BUILD)/inputs/final.sha
 	QT_QPA_PLATFORM=offscreen $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/6_final.log $(SFN_ROOT)/flow/final.tcl
 
 # The layout technology names its LEFs relative to the DEF's folder, so it is made there.

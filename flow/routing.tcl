@@ -20,9 +20,10 @@ proc place_fill {} {
 }
 
 # Nets that the routed wires put over the antenna ratio get diodes, in room freed by taking the fill out, and are
-# routed again; two rounds at most. The count at the end goes to the stage's log and report.
-proc repair_routed_antennas {stage route_arguments} {
-  for {set round 1} {$round <= 2} {incr round} {
+# routed again, for the given number of rounds at most; each round is a full pass of the detailed router (about
+# 15 minutes here). The count at the end goes to the stage's log and report.
+proc repair_routed_antennas {stage route_arguments rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
     set nets [antenna_nets $::build/${stage}_antennas_$round.rpt]
     puts "antennas: $nets nets over the ratio after routing round $round"
     if {$nets == 0} {

@@ -90,3 +90,46 @@ After routing the lead of every bank came out 0.1 to 0.2 ns shorter than on plac
 miss the planned band at the slow corner, the accumulator banks by up to 0.24 ns. The fast corner is within its
 band. The check fails, and the miss stands in signoff/pending. The delay chains were sized on placement parasitics;
 sizing them again on the routed clock (an ECO on the macro branches) is the fix.
+
+clock-4
+-------
+
+The macro branches of commit cdf9283 are fed from the clock pin's own net beside the register tree's input buffer,
+and their drivers are sg13g2_buf_16. At the tree stage (placement parasitics)::
+
+    macro clock: register mean 2.086 ns at slow, macro target 1.286 ns
+    macro clock: accumulator branch with 0 delay stages, arrival 1.514 ns at slow
+    macro clock: residual branch with 3 delay stages, arrival 1.357 ns at slow
+    macro clock: pilot branch with 1 delay stages, arrival 1.370 ns at slow
+    macro clock: slow register mean 2.273 ns, lead 0.687 to 0.896 ns
+
+``make clock-report`` on the routed design of route-11 (no ECO), with sign-off's SPEF of signoff-2::
+
+    (slow) core_clk arrivals: insertion 1.983 / 2.186 / 2.572 ns (min / mean / max, 11065 registers), skew 0.589 ns
+    (slow) macro clock lead: 0.645 to 0.854 ns over 10 SRAMs, band 0.7 to 0.9 ns at the slow corner
+    (fast) core_clk arrivals: insertion 0.870 / 0.961 / 1.152 ns (min / mean / max, 11065 registers), skew 0.282 ns
+    (fast) macro clock lead: 0.307 to 0.388 ns over 10 SRAMs, band 0.2 to 0.4 ns at the fast corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Lead, slow (ns)
+     - Lead, fast (ns)
+   * - accumulator 0 and 2
+     - 0.645
+     - 0.307
+   * - accumulator 1 and 3
+     - 0.767
+     - 0.350
+   * - residual 0 to 3
+     - 0.725 to 0.728
+     - 0.352 to 0.353
+   * - pilot 0 and 1
+     - 0.852 to 0.854
+     - 0.387 to 0.388
+
+Eight of the ten banks are now within the slow band; accumulator banks 0 and 2, the west column, are 55 ps short,
+and the check still fails on them. The fast corner is within its band. The ECO stage measured 0.707 ns for the
+accumulator branch as a whole and would trim one stage from the residual chain (eco-1), but its route did not
+converge, so this design has no trim.

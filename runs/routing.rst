@@ -231,3 +231,53 @@ The global-route stage with a routing obstruction on Metal4 over every bank and 
 
 No overflow; setup 10 ps short at the slow corner and hold 39 ps short at the fast corner after the antenna
 diodes, which the ECO stage repairs on the routed wires. Detailed routing started from this database.
+
+route-11
+--------
+
+Detailed routing of route-10 (``flow/detail_route.tcl``, 14 threads, alone on the machine), 78 minutes in all::
+
+    [INFO DRT-0199]   Number of violations = 34724.     (first pass, about 18 minutes after 7 of pin access)
+    [INFO DRT-0199]   Number of violations = 43.        (fourth optimization pass)
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 6233636 um.
+    Total number of vias = 665077.
+    [INFO ANT-0002] Found 42 net violations.
+    antennas: 42 nets over the ratio after routing round 1
+    [INFO GRT-0015] Inserted 78 diodes.
+    [INFO DRT-0199]   Number of violations = 0.             (second route)
+    antennas: 1 nets over the ratio after routing round 2
+    [INFO GRT-0015] Inserted 1 diodes.
+    [INFO DRT-0199]   Number of violations = 0.             (third route)
+    antennas: 0 nets over the ratio at the end of the stage
+
+With Metal4 kept off the banks and TopMetal1 derated, the router cleared every violation; the region over bank 3
+that held route-9's 600 violations routed in the first optimization passes. Each antenna round is a full pass of
+the router (about 15 minutes here), so the ECO stage now allows one round after its own route.
+
+eco-1
+-----
+
+The ECO stage (``flow/eco.tcl``, 14 threads) on route-11. Its extraction, with sign-off's corner scale of the
+capacitance, read the routed design about 2.1 ns worse than the global routes had::
+
+    routed: slow setup -2.091 hold -0.028 ns
+    routed: fast setup 3.196 hold -0.038 ns
+    macro clock: accumulator lead 0.707 ns routed, 0 delay stages taken out
+    macro clock: residual lead 0.727 ns routed, 1 delay stages taken out
+    macro clock: pilot lead 0.853 ns routed, 0 delay stages taken out
+    [INFO RSZ-0034] Found 117 slew violations.
+    [INFO RSZ-0036] Found 187 capacitance violations.
+    [INFO RSZ-0094] Found 200 endpoints with setup violations.
+    repaired: slow setup 0.000 hold 0.090 ns
+    repaired: fast setup 3.365 hold 0.021 ns
+    eco: 90234 cells kept in place, 544 nets changed
+    eco: 2292 more nets with extended wire points routed again
+    [INFO DRT-0199]   Number of violations = 962548.    (first pass of the ECO's route)
+
+The repair met setup and hold on the extracted wires, but the ECO's detailed route began its first pass with
+962,548 violations, where the same script's route on the route-6 database had none at that point, and was stopped
+after it (953,233 left). The cause is not found yet; the ECO stage's database here carries the Metal4 obstructions
+over the banks and the TopMetal1 adjustment, which the route-6 trial did not. The final views of this pass were
+therefore made from route-11 directly (``make final FINAL_FROM=5_2_route``), without the ECO, and sign-off
+(signoff-2) judges that layout.

@@ -215,3 +215,57 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - routing.rst
+   * - route-9
+     - detailed route of route-7 (stopped after the ninth pass)
+     -
+     -
+     -
+     -
+     - 600 (shorts over accumulator banks 2 and 3)
+     -
+     - routing.rst
+   * - route-10
+     - global route with Metal4 blocked over the banks, TopMetal1 derated (commit 3879d10)
+     - -0.010
+     -
+     - -0.039 (fast, after antenna diodes)
+     - 0
+     - 0 antenna nets at global route
+     - 2,714,191 (62%)
+     - routing.rst
+   * - route-11
+     - detailed route of route-10 with two antenna rounds
+     -
+     -
+     -
+     - 0 (detailed)
+     - 0 violations, 0 antenna nets
+     -
+     - routing.rst
+   * - eco-1
+     - routed ECO of route-11 (route stopped after its first pass)
+     - -2.091 routed, 0.000 after repair
+     -
+     - -0.038 routed (fast), +0.021 after repair
+     -
+     - 962,548 in the ECO's first route pass
+     -
+     - routing.rst
+   * - clock-4
+     - clock report on route-11 with sign-off's parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - signoff-2
+     - full sign-off run on route-11 (no ECO)
+     - -2.091 (228 endpoints)
+     - -101.3
+     - -0.038 (fast, 4 A_BIST_BM pins)
+     -
+     - routing, antenna, grid, ir and lvs pass
+     - 
+     - signoff.rst

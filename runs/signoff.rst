@@ -98,3 +98,56 @@ cells and changes no geometry, and ran ``signoff run --only grid,ir`` on that co
             note: static, with ideal supplies: VSS over its 96 pin shapes on TopMetal1; VDD over its 93 pin shapes on TopMetal1
 
 A full run on a database rebuilt by ``make signoff`` must confirm both.
+
+signoff-2
+---------
+
+``signoff run signoff/sfn_echo.toml -j 12 --out build/signoff/sfn_echo --record`` on the layout of route-11
+(detailed routing without the ECO, ``make final FINAL_FROM=5_2_route``), with the pending list of signoff-1. The
+tool's own lines, as far as they had reported when this record was written::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 78 s
+    PASS  bench        16 of 16 items passed, 89 s
+    PASS  coverage     4 of 4 items passed, 177 s
+    FAIL  antenna      1 of 2 items passed, 233 s
+            fail pending/*: nothing fails under the pending row sfn_echo:antenna: remove the row
+    PASS  placement    3 of 3 items passed, 245 s
+    PASS  crossings    9 of 9 items passed, 266 s
+    PASS  equiv        6 of 6 items passed, 353 s
+    FAIL  grid         7 of 8 items passed, 449 s
+            fail pending/*: nothing fails under the pending row sfn_echo:grid: remove the row
+    PASS  parasitics   3 of 3 items passed, 563 s
+    PASS  corners      12 of 12 items passed, 587 s
+    PASS  macros       11 of 11 items passed, 1055 s
+    PASS  gatesim      22 of 22 items passed, 1203 s
+    PASS  exceptions   3 of 3 items passed, 1250 s
+    PASS  constrained  19 of 19 items passed, 1250 s
+    PASS  sdc          24 of 24 items passed, 1263 s
+    PASS  mutants      2 of 2 items passed, 1430 s
+    PASS  power        5 of 5 items passed, 1520 s
+    FAIL  routing      6 of 7 items passed, 1608 s
+            fail pending/*: nothing fails under the pending row sfn_echo:routing: remove the row
+    PASS  rtl          6 of 6 items passed, 1692 s
+    FAIL  ir           2 of 3 items passed, 1958 s
+            fail pending/*: nothing fails under the pending row sfn_echo:ir: remove the row
+    PASS  lvs          11 of 11 items passed, 2368 s
+
+antenna, grid, routing and ir fail only because signoff-1's pending rows for them no longer match a miss: the
+layout itself passes each of them. Those rows are removed. The timing items that fail, with the run's figures:
+
+    fail setup/func/slow_1p08V_125C: -2.0908 ns (at least 0), u_accumulator.bist_read_data[85]$_DFF_PN0_/Q to
+         u_accumulator.copy_data[46]$_DFF_PN0_/D; 228 of 25287 endpoints miss, by 101.3 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.037875 ns (at least 0), u_bist.macro_mask[38]$_DFF_PN0_/Q to
+         u_accumulator.g_bank[2].u_bank.u_macro/A_BIST_BM[38]; 4 of 24303 endpoints miss
+    fail slew/func/slow_1p08V_125C: 138 pins over; worst _159149_/A 3.202 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 136 pins over; worst u_accumulator.bist_read_data[191]$_DFF_PN0_/Q
+         499.9 fF (at most 300)
+    fail slew/func/typ_1p20V_25C: 5 pins over; worst u_extractor.g_bank[0].u_bank.u_macro/A_DIN[15] 0.5464 ns
+         (at most 0.476)
+
+The same misses appear in the shift mode. Setup and the electrical misses sit on the accumulator read registers,
+whose outputs run to the bank mux, the copy path and the BIST read mux; the ECO stage repaired them on the same
+parasitics (eco-1) but its route did not converge. The new pending rows carry these figures.
