@@ -135,6 +135,9 @@ tool's own lines, as far as they had reported when this record was written::
             fail pending/*: nothing fails under the pending row sfn_echo:ir: remove the row
     PASS  lvs          11 of 11 items passed, 2368 s
 
+The DRC deck was still running (four rule groups, none finished) when the session had to end, so drc, goals,
+levels, faults, clocks and record had not reported; the run gave no verdict and wrote no runs/signoff.csv.
+
 antenna, grid, routing and ir fail only because signoff-1's pending rows for them no longer match a miss: the
 layout itself passes each of them. Those rows are removed. The timing items that fail, with the run's figures:
 
