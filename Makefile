@@ -6,19 +6,26 @@ include tests/scan/scan.mk
 SIGNOFF_CONFIG := signoff/sfn_echo.toml
 PLACED := $(SFN_BUILD)/3_3_detail.odb
 SIGNOFF_CORES := 12
+# The bench and mutants beside the flow in CI.
+FUNCTION_CORES := 8
 
 .PHONY: ci model-check function early signoff own-checks
 
 # CONTINUOUS INTEGRATION
-# The bench with coverage and mutants, the flow through placement, the early sign-off run and the project's own checks.
-ci: model-check function xprop xprop-bad ci-flow early withdrawn-check floorplan-check
+# The bench with coverage and mutants, the flow through placement and the project's own checks run side by side, and
+# the early sign-off run on the placed database follows.
+CI_JOBS := model-check function xprop xprop-bad ci-flow withdrawn-check floorplan-check
+
+ci:
+	$(MAKE) -j 4 -O $(CI_JOBS)
+	$(MAKE) early
 
 model-check:
 	python3 model/test_model.py
 	python3 model/generate_cases.py --check
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/ci/function
 
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) -j $(NUM_CORES) --out build/ci/early

@@ -10,31 +10,10 @@ source $::env(SFN_ROOT)/flow/routing.tcl
 
 set block [ord::get_db_block]
 
-# EXTRACTION
-# The routed wires are extracted with the platform's rules and read at both corners; the repairs below work on them.
-# Sign-off times the slow corner with maximum and the fast corner with minimum capacitance, the nominal extraction
-# scaled by 1.12 and 0.88 in its SPEF's capacitance unit (signoff-1; 'signoff help timing', corners). The copies for
-# the two corners take the same units, so that the repair sees the wires as sign-off will.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco_routed.spef
-foreach {corner unit} {slow 1.12 fast 0.88} {
-  set nominal [open $build/5_3_eco_routed.spef]
-  set scaled [open $build/5_3_eco_routed_$corner.spef w]
-  set units 0
-  while {[gets $nominal line] >= 0} {
-    if {[regexp {^\*C_UNIT 1 PF$} $line]} {
-      set line "*C_UNIT $unit PF"
-      incr units
-    }
-    puts $scaled $line
-  }
-  close $nominal
-  close $scaled
-  if {$units != 1} {
-    error "eco: expected one '*C_UNIT 1 PF' line in the extracted SPEF, found $units"
-  }
-  read_spef -corner $corner $build/5_3_eco_routed_$corner.spef
+# ROUTED PARASITICS
+# From the extraction stage, scaled for each corner as sign-off scales them.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_extract_$corner.spef
 }
 report_slack "routed"
 
@@ -70,25 +49,81 @@ foreach inst [$block getInsts] {
 }
 
 # MACRO CLOCK LEAD
-# A branch whose lead on the routed wires is short of the band loses stages from the end of its delay chain, about
-# 0.09 ns each at the slow corner, down to the middle of the band. A branch without a chain keeps its lead.
+# Leads are measured against the register mean on the routed wires.
+set lead_low 0.70
 set lead_target 0.80
 set stage_delay 0.09
-proc macro_lead {group} {
-  sta::worst_slack_cmd max
+proc pin_lead {pin} {
   set mean [mean_clock_arrival core_clk slow]
-  set leads {}
+  set seen [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {$mean - 1e9 * [dict get $seen core_clk slow]}]
+}
+proc macro_clock_pins {group} {
+  set pins {}
   foreach pin [get_pins -of_objects [get_nets "macro_clock_${group}_*"] -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] ne "A_CLK"} {
+    if {[get_property $pin lib_pin_name] eq "A_CLK"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The wire repair of the branch can put a repeater beside the stage that drives it, and the banks behind it then
+# arrive one stage late (accumulator banks 0 and 2 at 0.645 ns against 0.767 for banks 1 and 3, clock-4). Behind a
+# bank that is short of the band, a repeater within 20 um of its driver is taken out and its loads join its input.
+proc drop_near_repeaters {pin} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set dropped {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    set stage [[$net getFirstOutput] getInst]
+    set input [$stage findITerm A]
+    if {$input eq "NULL" || [string match "*_driver" [$stage getName]]} {
+      break
+    }
+    set input_net [$input getNet]
+    set previous [[$input_net getFirstOutput] getInst]
+    lassign [$stage getLocation] x y
+    lassign [$previous getLocation] previous_x previous_y
+    if {abs($x - $previous_x) + abs($y - $previous_y) < 20 * $micron && [llength [$input_net getITerms]] == 2} {
+      set output_net [[$stage findITerm X] getNet]
+      foreach load [$output_net getITerms] {
+        if {[$load getInst] ne $stage} {
+          $load disconnect
+          $load connect $input_net
+        }
+      }
+      lappend dropped [$stage getName]
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $output_net
+      set net $input_net
       continue
     }
-    set seen [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    lappend leads [expr {$mean - 1e9 * [dict get $seen core_clk slow]}]
+    set net $input_net
   }
-  return [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+  return $dropped
 }
 foreach group {accumulator residual pilot} {
-  set lead [macro_lead $group]
+  foreach pin [macro_clock_pins $group] {
+    sta::worst_slack_cmd max
+    set lead [pin_lead $pin]
+    if {$lead < $lead_low} {
+      set dropped [drop_near_repeaters $pin]
+      puts "macro clock: [get_full_name $pin] lead [format %.3f $lead] ns routed, repeaters taken out: $dropped"
+    }
+  }
+}
+
+# A branch whose mean lead is short of the middle of the band then loses stages from the end of its delay chain,
+# about 0.09 ns each at the slow corner. A branch without a chain keeps its lead.
+foreach group {accumulator residual pilot} {
+  sta::worst_slack_cmd max
+  set leads {}
+  foreach pin [macro_clock_pins $group] {
+    lappend leads [pin_lead $pin]
+  }
+  set lead [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
   set driver_pin [[$block findInst "macro_clock_${group}_driver"] findITerm A]
   set trimmed 0
   set wanted [expr {int(round(($lead_target - $lead) / $stage_delay))}]
@@ -105,9 +140,8 @@ foreach group {accumulator residual pilot} {
     $driver_pin connect $previous
     incr trimmed
   }
-  puts "macro clock: $group lead [format %.3f $lead] ns routed, $trimmed delay stages taken out"
+  puts "macro clock: $group mean lead [format %.3f $lead] ns routed, $trimmed delay stages taken out"
 }
-
 
 # REPAIR
 repair_design -slew_margin 10 -cap_margin 10
@@ -145,37 +179,10 @@ dict for {name pins} $after {
 }
 puts "eco: [llength $locked] cells kept in place, $rerouted nets changed"
 
-# The router reads back a wire point that carries an extension (its own off-grid pin access) as a diagonal to the
-# next path, and stops routing that net (DRT-1010, seen on the routed database of route-6). Such nets lose their
-# wires too and are routed again.
-proc has_extended_point {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      return 0
-    }
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      return 1
-    }
-  }
-}
-set extended 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [has_extended_point $wire]} {
-    odb::dbWire_destroy $wire
-    incr extended
-  }
-}
-puts "eco: $extended more nets with extended wire points routed again"
 global_route -end_incremental
 
 # DETAILED ROUTING
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set route_arguments [list -verbose 1 -output_drc $build/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30]
 place_fill
 detailed_route {*}$route_arguments

@@ -3,8 +3,10 @@ SFN_BUILD ?= $(SFN_ROOT)/build/sfn_echo
 SFN_RTL ?= $(sort $(wildcard $(SFN_ROOT)/rtl/*.sv))
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 6
-# Detailed routing and the routed ECO are the longest stages and run alone, so they take all but one core.
+# Detailed routing is the longest stage and runs alone, so it takes all but one core. The routed ECO leaves room for
+# a sign-off deck beside it.
 ROUTE_CORES := 14
+ECO_CORES := 11
 
 export SFN_ROOT SFN_BUILD FLOW_HOME NUM_CORES
 
@@ -47,6 +49,7 @@ INPUTS_macro_clock = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/macro_clo
 INPUTS_repair = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/repair.tcl
 INPUTS_global_route = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/global_route.tcl
 INPUTS_detail_route = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/routing.tcl $(SFN_ROOT)/flow/detail_route.tcl
+INPUTS_extract = $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/extract.tcl
 INPUTS_eco = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/routing.tcl $(SFN_ROOT)/flow/eco.tcl
 INPUTS_final = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/final.tcl
 
@@ -104,10 +107,13 @@ $(SFN_BUILD)/5_1_grt.odb: $(SFN_BUILD)/4_3_repair.odb $(SFN_BUILD)/inputs/global
 $(SFN_BUILD)/5_2_route.odb: $(SFN_BUILD)/5_1_grt.odb $(SFN_BUILD)/inputs/detail_route.sha
 	$(STAGE_TIME) openroad -no_init -threads $(ROUTE_CORES) -exit -log $(SFN_BUILD)/5_2_route.log $(SFN_ROOT)/flow/detail_route.tcl
 
-# The last misses on the routed wires are repaired by a scripted ECO: extraction, repair, and routing of the changed
-# nets only.
-$(SFN_BUILD)/5_3_eco.odb: $(SFN_BUILD)/5_2_route.odb $(SFN_BUILD)/inputs/eco.sha
-	$(STAGE_TIME) openroad -no_init -threads $(ROUTE_CORES) -exit -log $(SFN_BUILD)/5_3_eco.log $(SFN_ROOT)/flow/eco.tcl
+# The last misses on the routed wires are repaired by a scripted ECO: extraction in a session of its own, then repair
+# and routing of the changed nets only.
+$(SFN_BUILD)/5_3_extract_slow.spef $(SFN_BUILD)/5_3_extract_fast.spef &: $(SFN_BUILD)/5_2_route.odb $(SFN_BUILD)/inputs/extract.sha
+	$(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/5_3_extract.log $(SFN_ROOT)/flow/extract.tcl
+
+$(SFN_BUILD)/5_3_eco.odb: $(SFN_BUILD)/5_2_route.odb $(SFN_BUILD)/5_3_extract_slow.spef $(SFN_BUILD)/inputs/eco.sha
+	$(STAGE_TIME) openroad -no_init -threads $(ECO_CORES) -exit -log $(SFN_BUILD)/5_3_eco.log $(SFN_ROOT)/flow/eco.tcl
 
 # FINAL VIEWS
 # The final views come from the ECO stage. FINAL_FROM=5_2_route takes them from detailed routing instead, for a run
