@@ -40,6 +40,15 @@ proc net_pins {} {
   return $pins
 }
 
+# The incremental global routes of the repair and of the antenna round count the same room per layer as the global
+# route stage. eco-2 ran without these, and after its antenna round the detailed router kept about 150 shorts among
+# accumulator read nets on TopMetal1 and Metal4 beside the bank column.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.35
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
 remove_fillers
 global_route -start_incremental
 set before [net_pins]
@@ -59,11 +68,15 @@ proc pin_lead {pin} {
   return [expr {$mean - 1e9 * [dict get $seen core_clk slow]}]
 }
 proc macro_clock_pins {group} {
+  sta::worst_slack_cmd max
   set pins {}
   foreach pin [get_pins -of_objects [get_nets "macro_clock_${group}_*"] -filter "direction == input"] {
     if {[get_property $pin lib_pin_name] eq "A_CLK"} {
       lappend pins $pin
     }
+  }
+  if {[llength $pins] == 0} {
+    error "eco: no SRAM clock pin on the $group branch"
   }
   return $pins
 }
@@ -86,7 +99,7 @@ proc drop_near_repeaters {pin} {
     set previous [[$input_net getFirstOutput] getInst]
     lassign [$stage getLocation] x y
     lassign [$previous getLocation] previous_x previous_y
-    if {abs($x - $previous_x) + abs($y - $previous_y) < 20 * $micron && [llength [$input_net getITerms]] == 2} {
+    if {abs($x - $previous_x) + abs($y - $previous_y) < 20 * $micron} {
       set output_net [[$stage findITerm X] getNet]
       foreach load [$output_net getITerms] {
         if {[$load getInst] ne $stage} {
@@ -145,7 +158,7 @@ foreach group {accumulator residual pilot} {
 
 # REPAIR
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.02
 report_slack "repaired"
 
@@ -182,10 +195,10 @@ puts "eco: [llength $locked] cells kept in place, $rerouted nets changed"
 global_route -end_incremental
 
 # DETAILED ROUTING
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set route_arguments [list -verbose 1 -output_drc $build/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30]
 place_fill
 detailed_route {*}$route_arguments
+write_db $build/5_3_eco_routed.odb
 # The ECO touches few nets, so one antenna round follows it.
 repair_routed_antennas 5_3_eco $route_arguments 1
 

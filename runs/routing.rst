@@ -277,7 +277,93 @@ capacitance, read the routed design about 2.1 ns worse than the global routes ha
 
 The repair met setup and hold on the extracted wires, but the ECO's detailed route began its first pass with
 962,548 violations, where the same script's route on the route-6 database had none at that point, and was stopped
-after it (953,233 left). The cause is not found yet; the ECO stage's database here carries the Metal4 obstructions
-over the banks and the TopMetal1 adjustment, which the route-6 trial did not. The final views of this pass were
-therefore made from route-11 directly (``make final FINAL_FROM=5_2_route``), without the ECO, and sign-off
-(signoff-2) judges that layout.
+after it (953,233 left). The final views of this pass were therefore made from route-11 directly (``make final
+FINAL_FROM=5_2_route``), without the ECO, and sign-off (signoff-2) judges that layout.
+
+The cause was found with short trials on the route-11 database (eco-probe), each running the ECO's steps up to the
+first pass of the router at 5 threads, with the wires of one net in 200 (about 450 nets) taken out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - First pass of the router
+   * - incremental global route, fill out and in, no layer setting
+     - 441 violations
+   * - the same with ``set_routing_layers`` before the route
+     - 441 violations
+   * - the same after ``extract_parasitics`` in the session
+     - stopped at once: ``[ERROR DRT-1010] Unsupported non-orthogonal wire ... layer Metal2 on net net33335``
+
+The 2,374 nets whose wires carry an extended point read correctly until the extraction puts the wires in its own
+order, and after it the router reads them as diagonals. eco-1 had destroyed the wires of the 2,292 nets that
+stopped the router, which hid the error, and its first pass then found 962,548 violations. With the extraction out
+of the session, the same first pass found 4,731 (eco-2), so we read those shorts as the rest of the reordered
+wiring misread in the same way. We did not take them apart further. The
+extraction now runs in a stage of its own (``flow/extract.tcl``, 5_3_extract) that writes the SPEF for both corners,
+and the ECO reads it into a fresh copy of the routed database. The workaround for extended points is gone.
+
+eco-2
+-----
+
+The ECO stage on route-11 with the extraction in its own stage (5_3_extract, 2.5 minutes) and 11 threads, beside a
+DRC deck run. The repair read and reached what eco-1 had, and the new step for short macro clock leads took out the
+repeater that the wire repair had put 14 um from the accumulator branch's driver, in the path of banks 0 and 2::
+
+    routed: slow setup -2.091 hold -0.028 ns
+    routed: fast setup 3.196 hold -0.038 ns
+    macro clock: u_accumulator.g_bank[2].u_bank.u_macro/A_CLK lead 0.646 ns routed, repeaters taken out: max_length36308
+    macro clock: accumulator mean lead 0.787 ns routed, 0 delay stages taken out
+    macro clock: residual mean lead 0.727 ns routed, 1 delay stages taken out
+    repaired: slow setup 0.000 hold 0.090 ns
+    repaired: fast setup 3.365 hold 0.021 ns
+    eco: 90233 cells kept in place, 545 nets changed
+
+The router's first pass found 4,731 violations and its sixth none, 23 minutes in all. The antenna check then found
+18 nets over the ratio, most of them accumulator read nets, and 39 diodes went in. The route after them stalled::
+
+    [INFO DRT-0199]   Number of violations = 927.      (first pass after the diodes)
+    [INFO DRT-0199]   Number of violations = 152.      (seventh)
+    [INFO DRT-0199]   Number of violations = 142.      (ninth, five minutes a pass)
+    Short on TopMetal1: net:_082538_ net:accumulator_read_data\[129\]
+      bbox = (1513.1000, 1205.1800) - (1513.9200, 1222.8200)
+
+All of the remaining violations lay on TopMetal1, Metal4 and Metal5 among accumulator read nets beside the east bank
+column, and the run was stopped. It had not saved the clean route before the antenna round, so that was lost too.
+The ECO session had set none of the global route stage's layer adjustments, and its incremental global routes,
+the antenna round's among them, counted TopMetal1 at its full track count. The stage now sets the same adjustments
+before its first incremental global route, repairs setup with a margin of 0.02 ns, and saves the route before the
+antenna round (5_3_eco_routed.odb).
+
+eco-3
+-----
+
+The ECO stage again, with the layer adjustments, a setup margin of 0.02 ns and the checkpoint after its route
+(50 minutes to the checkpoint at 11 threads). A first start of this run read a wrong net pattern in the lead step,
+so the step found no SRAM clock pin and did nothing; the step now stops the stage when a branch has no clock pin,
+and the run was started again. Its lines::
+
+    macro clock: u_accumulator.g_bank[2].u_bank.u_macro/A_CLK lead 0.646 ns routed, repeaters taken out: max_length36308
+    macro clock: accumulator mean lead 0.787 ns routed, 0 delay stages taken out
+    [INFO RSZ-0038] Inserted 57 buffers in 281 nets.
+    [INFO RSZ-0032] Inserted 26 hold buffers.
+    repaired: slow setup 0.010 hold 0.090 ns
+    repaired: fast setup 3.365 hold 0.021 ns
+    eco: 90231 cells kept in place, 550 nets changed
+    [INFO DRT-0199]   Number of violations = 4652.     (first pass)
+    [INFO DRT-0199]   Number of violations = 0.        (seventh pass)
+    antennas: 20 nets over the ratio after routing round 1
+    [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
+    [INFO GRT-0015] Inserted 59 diodes.
+    [INFO DRT-0199]   Number of violations = 1228.     (first pass after the diodes)
+    [INFO DRT-0199]   Number of violations = 192.      (fifth)
+
+The route after the diodes stalled as in eco-2, with 154 of its 278 violations on TopMetal1 and 54 on Metal4, so
+the layer adjustments were not the cause. Seven of the 20 nets over the ratio are accumulator read nets. The
+antenna round reroutes each net with a diode whole, and in eco-2 the violations that stayed lay on such nets over
+bank 3, on TopMetal1, where Metal4 is closed; eco-3's were not located. The run was stopped, and the final views of this pass were made from the
+checkpoint after the ECO's route (``make final FINAL_FROM=5_3_eco_routed``). That layout keeps the 20 nets over the
+antenna ratio; the router's own count of routing violations on it is zero.
+
+Still to try for the antenna round: one iteration of repair_antennas, as GRT-0121 asks, and diodes for the nets
+that the repair changes before the ECO's route rather than after it.
