@@ -198,8 +198,12 @@ global_route -end_incremental
 set route_arguments [list -verbose 1 -output_drc $build/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30]
 place_fill
 detailed_route {*}$route_arguments
-write_db $build/5_3_eco_routed.odb
-# The ECO touches few nets, so one antenna round follows it.
-repair_routed_antennas 5_3_eco $route_arguments 1
+
+# ANTENNAS
+# The nets that the ECO rerouted and that break the antenna ratio are counted, not repaired. A round of diodes and
+# routing after the ECO's route stalled at about 200 violations on TopMetal1 (eco-2, eco-3), so the stage leaves them
+# as a miss until a repair that converges is found.
+set antennas [antenna_nets $build/5_3_eco_antennas.rpt]
+puts "antennas: $antennas nets over the ratio at the end of the stage"
 
 write_db $build/5_3_eco.odb

@@ -362,8 +362,10 @@ The route after the diodes stalled as in eco-2, with 154 of its 278 violations o
 the layer adjustments were not the cause. Seven of the 20 nets over the ratio are accumulator read nets. The
 antenna round reroutes each net with a diode whole, and in eco-2 the violations that stayed lay on such nets over
 bank 3, on TopMetal1, where Metal4 is closed; eco-3's were not located. The run was stopped, and the final views of this pass were made from the
-checkpoint after the ECO's route (``make final FINAL_FROM=5_3_eco_routed``). That layout keeps the 20 nets over the
-antenna ratio; the router's own count of routing violations on it is zero.
+checkpoint after the ECO's route (5_3_eco_routed.odb). That layout keeps the 20 nets over the antenna ratio, and the
+router's own count of routing violations on it is zero. The antenna round is now out of the ECO stage, which counts
+the nets over the ratio and writes the database that the checkpoint held. For this pass the checkpoint was copied to
+5_3_eco.odb rather than running the stage again.
 
 Still to try for the antenna round: one iteration of repair_antennas, as GRT-0121 asks, and diodes for the nets
 that the repair changes before the ECO's route rather than after it.
