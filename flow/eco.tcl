@@ -1,6 +1,10 @@
 source $::env(SFN_ROOT)/flow/load.tcl
 
-read_db $build/5_2_route.odb
+# ROUND
+# Each round of the ECO repairs the database of the stage before it on that database's own extraction: round 5_3
+# works on detailed routing, round 5_4 on the first round's result (flow/flow.mk).
+set round $::env(ECO_ROUND)
+read_db $build/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
 read_constraints
 # The test controls stay free, so that shift paths get hold repair in the functional clocks.
@@ -13,7 +17,7 @@ set block [ord::get_db_block]
 # ROUTED PARASITICS
 # From the extraction stage, scaled for each corner as sign-off scales them.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_extract_$corner.spef
+  read_spef -corner $corner $build/${round}_extract_$corner.spef
 }
 report_slack "routed"
 
@@ -195,7 +199,7 @@ puts "eco: [llength $locked] cells kept in place, $rerouted nets changed"
 global_route -end_incremental
 
 # DETAILED ROUTING
-set route_arguments [list -verbose 1 -output_drc $build/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30]
+set route_arguments [list -verbose 1 -output_drc $build/${round}_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30]
 place_fill
 detailed_route {*}$route_arguments
 
@@ -203,7 +207,7 @@ detailed_route {*}$route_arguments
 # The nets that the ECO rerouted and that break the antenna ratio are counted, not repaired. A round of diodes and
 # routing after the ECO's route stalled at about 200 violations on TopMetal1 (eco-2, eco-3), so the stage leaves them
 # as a miss until a repair that converges is found.
-set antennas [antenna_nets $build/5_3_eco_antennas.rpt]
+set antennas [antenna_nets $build/${round}_eco_antennas.rpt]
 puts "antennas: $antennas nets over the ratio at the end of the stage"
 
-write_db $build/5_3_eco.odb
+write_db $build/${round}_eco.odb

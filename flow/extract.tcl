@@ -1,6 +1,7 @@
 source $::env(SFN_ROOT)/flow/load.tcl
 
-read_db $build/5_2_route.odb
+set round $::env(ECO_ROUND)
+read_db $build/$::env(ECO_FROM).odb
 
 # ROUTED PARASITICS
 # Extraction puts the wires in its own order, and the detailed router then reads the off-grid pin accesses of about
@@ -11,11 +12,11 @@ read_db $build/5_2_route.odb
 # the two corners take the same units, so that the repair sees the wires as sign-off will.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_extract.spef
+write_spef $build/${round}_extract.spef
 
 foreach {corner unit} {slow 1.12 fast 0.88} {
-  set nominal [open $build/5_3_extract.spef]
-  set scaled [open $build/5_3_extract_$corner.spef w]
+  set nominal [open $build/${round}_extract.spef]
+  set scaled [open $build/${round}_extract_$corner.spef w]
   set units 0
   while {[gets $nominal line] >= 0} {
     if {[regexp {^\*C_UNIT 1 PF$} $line]} {

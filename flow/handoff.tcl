@@ -18,11 +18,31 @@ set ::sdc_mode func
 source $::env(SFN_ROOT)/constraints/sfn_echo.sdc
 
 # PARASITICS
+# The nominal extraction scaled in its capacitance unit as sign-off scales it for the corner (1.12 slow, 0.88 fast),
+# and read back, so that the timing model sees the same wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set views $build/handoff
 file mkdir $views
-write_spef $views/sfn_echo_$corner.spef
+write_spef $views/sfn_echo_nominal.spef
+set unit [dict get {slow 1.12 fast 0.88} $corner]
+set nominal [open $views/sfn_echo_nominal.spef]
+set scaled [open $views/sfn_echo_$corner.spef w]
+set units 0
+while {[gets $nominal line] >= 0} {
+  if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+    set line "*C_UNIT $unit PF"
+    incr units
+  }
+  puts $scaled $line
+}
+close $nominal
+close $scaled
+file delete $views/sfn_echo_nominal.spef
+if {$units != 1} {
+  error "handoff: expected one '*C_UNIT 1 PF' line in the extracted SPEF, found $units"
+}
+read_spef $views/sfn_echo_$corner.spef
 
 # TIMING MODEL
 # The model counts from the clock pins, so the source latency is left out.
