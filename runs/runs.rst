@@ -269,3 +269,30 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - routing, antenna, grid, ir and lvs pass
      - 
      - signoff.rst
+   * - eco-probe
+     - first pass of the ECO's router on route-11, with and without extraction in the session
+     -
+     -
+     -
+     -
+     - 441 without extraction; DRT-1010 with it
+     -
+     - routing.rst
+   * - eco-2
+     - routed ECO of route-11, extraction in its own stage (stopped in the antenna round)
+     - -2.091 routed, 0.000 after repair
+     -
+     - -0.038 routed (fast), +0.021 after repair
+     -
+     - 0 after the ECO's route; 142 in the antenna round, not converging
+     -
+     - routing.rst
+   * - eco-3
+     - routed ECO of route-11 with layer adjustments and setup margin (antenna round stopped, checkpoint kept)
+     - -2.091 routed, +0.010 after repair
+     -
+     - -0.038 routed (fast), +0.021 after repair
+     -
+     - 0 after the ECO's route, 20 antenna nets; 192 in the antenna round
+     - 2,715,779 (62%)
+     - routing.rst

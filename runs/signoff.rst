@@ -154,3 +154,74 @@ layout itself passes each of them. Those rows are removed. The timing items that
 The same misses appear in the shift mode. Setup and the electrical misses sit on the accumulator read registers,
 whose outputs run to the bank mux, the copy path and the BIST read mux; the ECO stage repaired them on the same
 parasitics (eco-1) but its route did not converge. The new pending rows carry these figures.
+
+drc-2
+-----
+
+``signoff run signoff/sfn_echo.toml --only drc -j 4 --out <own folder>`` on the same layout as signoff-2, to see
+the DRC deck finish. The main deck and four of the six extra rule groups finished with one rule broken::
+
+    wells.lyrdb: 183 markers, all NW.b1 (Min. PWell width between NWell regions (different net) is 1.8 um)
+    front, back, extra1, extra2, extra3, extra5: 0 markers
+    extra0, extra4: still running after 2 h 15 min, stopped
+
+The markers fall in three groups, which we took apart on the GDS that the deck read (drc/checked.gds) with clips of
+each SRAM run through the same wells deck (nwell-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Markers
+     - What the deck sees
+   * - inside pilot bank 0
+     - 130
+     - strips 1.66 um wide at a 2.81 um pitch between floating NWell fingers of the SRAM array
+   * - right edge of accumulator banks 1 and 3
+     - 52
+     - the SRAM's edge NWell 1.76 um from the NWell of the first filler cells
+   * - below pilot bank 0
+     - 1
+     - the SRAM's bottom NWell 1.775 um from the NWell of the row below
+
+In that GDS the ten SRAMs are black boxes: their outlines hold NWell, Metal4 pins and some of their Metal1 to
+Metal3, but no active area, poly, contacts or Via1 to Via3, so no NWell of theirs reaches a tap and the deck treats
+each as a net of its own. Only pilot bank 0 kept most of its array NWell (32,031 of the kit's 35,883 um2); the
+other SRAMs kept their outer NWell. The streamed 6_final.gds, which holds the kit's SRAM layouts, gives no marker
+under the same deck on the full die (1124 s), nor do its clips. We therefore list drc as an item of the tool
+(signoff/pending). Clearance from the SRAM edges that would hold even against floating SRAM NWell is 2.04 um at the
+sides (first cell at x 1926.24 beside banks 1 and 3, tested by moving those cells one site) and one free row below
+pilot bank 0 (tested); the next floorplan takes both.
+
+signoff-3
+---------
+
+``signoff run signoff/sfn_echo.toml -j 12 --record`` on the layout of eco-3 (the first ECO round on route-11,
+``5_3_eco``). The tool's lines up to LVS::
+
+    PASS  lock, design, size, structure, bench (16 of 16, runs 83 s), placement, coverage
+    FAIL  antenna      0 of 1 items passed, 200 s
+            fail nets: 20 nets break an antenna rule: _033708_ on Metal4 at _248438_/D (ratio 303.20, at most 200.00),
+            net37138 on Metal4 at fanout34061/A (ratio 520.56, at most 200.00), ... and 17 more
+    PASS  grid, crossings, equiv, macros, parasitics, corners, gatesim (22 of 22), exceptions, constrained, sdc,
+          power, mutants, routing, rtl, ir, lvs (11 of 11)
+    OPEN  electrical   7 of 19 items passed, 774 s
+            fail slew/func/slow_1p08V_125C: 60 pins over; worst u_pilot_store.g_bank[1].u_bank.u_macro/A_BIST_DIN[22]
+                 1.375 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 68 pins over; worst u_accumulator.bist_read_data[180]$_DFF_PN0_/Q
+                 386.1 fF (at most 300)
+    OPEN  slack        34 of 39 items passed, 936 s
+            fail setup/func/slow_1p08V_125C: -0.28561 ns (at least 0), u_accumulator.bist_read_data[70]$_DFF_PN0_/Q to
+                 u_accumulator.copy_data[46]$_DFF_PN0_/D; 22 of 25287 endpoints miss, by 2.758 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.052865 ns (at least 0), u_bist.macro_data[5]$_DFF_PN0_/Q to
+                 u_accumulator.g_bank[3].u_bank.u_macro/A_BIST_DIN[5]; 3 of 24303 endpoints miss
+    FAIL  clocks       20 of 22 items passed, 1209 s
+            fail slew/func/typ_1p20V_25C: 283 ps (at most 150), u_correlator.drain_pass[2]$_DFFE_PN0N_/CLK;
+                 26 of 11800 pins over
+
+The first ECO round took setup from -2.091 to -0.286 ns and the slow-corner slew and capacitance misses from 138 and
+136 pins to 60 and 68. The repair's own estimate had been +0.010 ns: its new buffers were timed on estimated wires,
+and the second round's extraction of this layout read -0.286 ns and -0.053 ns hold, the same as sign-off to the
+picosecond. The clock slew miss is a leaf net of the register tree whose driver sits below accumulator bank 2 and
+whose seven flops lie in the channel above it, so the leaf wire crosses the bank (x 507 to 663, y 1179 to 1436).
+The extra DRC rule groups ran for over two hours here as in drc-2.
