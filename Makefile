@@ -34,7 +34,7 @@ early: $(PLACED)
 # Every stage to GDS, the full sign-off run and the project's own scripts. A failure of one does not stop the others,
 # and any failure fails the target.
 OWN_CHECKS := xprop xprop-bad withdrawn-check floorplan-check floorplan-check-routed floorplan-check-routed-bad \
-  clock-report clock-report-bad targets-check targets-check-bad scan-sim scan-sim-bad
+  clock-report clock-report-bad targets-check targets-check-bad scan-sim scan-sim-bad wells-check wells-check-bad
 
 signoff: $(SFN_BUILD)/6_final.gds
 	status=0; \

@@ -19,7 +19,7 @@ CHECK_TCL := openroad -no_init -threads $(NUM_CORES) -exit
 CHECK_PYTHON := openroad -python -exit
 BAD := $(CHECKS_WORK)/bad
 
-.PHONY: clock-report clock-report-bad targets-check targets-check-bad floorplan-check-routed floorplan-check-routed-bad
+.PHONY: clock-report clock-report-bad targets-check targets-check-bad floorplan-check-routed floorplan-check-routed-bad wells-check wells-check-bad
 
 # CLOCK REPORT
 # Each corner runs in its own session and adds its part to the report.
@@ -101,3 +101,22 @@ floorplan-check-routed-bad:
 	grep "^FAIL accumulator top row on the top edge" $(BAD)/lowered.log
 	@echo "floorplan-check-routed-bad: swapped scan inputs, a scan enable from test_mode, a chain ending on a" \
 	  "synchroniser stage, a chain off its planned clock and a bank a row below the top edge fail, as they must"
+
+# WELLS
+# Sign-off's DRC reads the SRAMs as black boxes whose NWell has no tap, so its wells rules fire on them. The kit's
+# wells rules on the streamed GDS, with the SRAMs' own layouts, stand in for that item.
+WELLS_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
+
+wells-check:
+	$(CHECK_PYTHON) $(SFN_ROOT)/checks/wells.py --gds $(FINAL_GDS) --deck $(WELLS_DECK) \
+	  --report $(CHECKS_WORK)/wells.lyrdb
+
+# Two untapped NWell boxes 1.0 um apart must break NW.b1.
+wells-check-bad:
+	@mkdir -p $(BAD)
+	$(CHECK_PYTHON) $(SFN_ROOT)/checks/faults.py floating-nwell --output $(BAD)/floating_nwell.gds \
+	  > $(BAD)/floating_nwell_fault.log 2>&1
+	! $(CHECK_PYTHON) $(SFN_ROOT)/checks/wells.py --gds $(BAD)/floating_nwell.gds --deck $(WELLS_DECK) \
+	  --report $(BAD)/floating_nwell.lyrdb > $(BAD)/floating_nwell.log 2>&1
+	grep "^FAIL wells rule NW.b1" $(BAD)/floating_nwell.log
+	@echo "wells-check-bad: untapped NWell 1.0 um apart breaks NW.b1, as it must"

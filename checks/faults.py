@@ -96,6 +96,21 @@ def withdrawn_gds(path):
     return f"{path} holds {WITHDRAWN} under sfn_echo"
 
 
+# FLOATING NWELL
+# Two untapped NWell boxes 1.0 um apart, closer than the 1.8 um that the wells rules allow between different nets.
+def floating_nwell(path):
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("sfn_echo")
+    nwell = layout.layer(31, 0)
+    top.shapes(nwell).insert(kdb.Box(0, 0, 10000, 10000))
+    top.shapes(nwell).insert(kdb.Box(11000, 0, 21000, 10000))
+    layout.write(str(path))
+    return f"{path} holds two NWell boxes 1.0 um apart"
+
+
 # LOWERED BANK
 # Accumulator bank 0 moved down by one row (3.78 um): more than the one track that the flush rule allows.
 def lowered_bank(block):
@@ -112,7 +127,7 @@ def lowered_bank(block):
 def main():
     parser = argparse.ArgumentParser(description="Write a spoiled copy of a layout for the checks' failing runs.")
     parser.add_argument("fault", choices=["swap-scan-inputs", "scan-controls", "late-macro-clock", "lowered-bank",
-                                                   "withdrawn-gds"])
+                                                   "withdrawn-gds", "floating-nwell"])
     parser.add_argument("--input", type=Path)
     parser.add_argument("--output", type=Path, required=True)
     parser.add_argument("--plan", type=Path, help="chain plan to spoil along with the database")
@@ -122,6 +137,9 @@ def main():
     args.output.parent.mkdir(parents=True, exist_ok=True)
     if args.fault == "withdrawn-gds":
         print(withdrawn_gds(args.output))
+        return
+    if args.fault == "floating-nwell":
+        print(floating_nwell(args.output))
         return
     if args.input is None or not args.input.is_file():
         sys.exit(f"faults: input database {args.input} is missing")

@@ -133,3 +133,46 @@ Eight of the ten banks are now within the slow band; accumulator banks 0 and 2, 
 and the check still fails on them. The fast corner is within its band. The ECO stage measured 0.707 ns for the
 accumulator branch as a whole and would trim one stage from the residual chain (eco-1), but its route did not
 converge, so this design has no trim.
+
+clock-5
+-------
+
+``make clock-report`` on the layout of eco-3 with signoff-3's SPEF. The first ECO round took out the repeater
+that the wire repair had put 14 um from the accumulator branch's driver, in the path of banks 0 and 2, and one delay
+stage of the residual chain::
+
+    PASS core_clk arrivals: insertion 1.986 / 2.189 / 2.575 ns (min / mean / max, 11065 registers), skew 0.589 ns
+    macro clock lead: 0.765 to 0.885 ns over 10 SRAMs, band 0.7 to 0.9 ns at the slow corner
+    macro clock lead: 0.354 to 0.413 ns over 10 SRAMs, band 0.2 to 0.4 ns at the fast corner
+    FAIL macro clock lead u_extractor.g_bank\[1\].u_bank.u_macro: 0.413 ns
+    clock-report slow: 18 passed, 0 failed
+    clock-report fast: 14 passed, 4 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Slow lead (ns), clock-4
+     - Slow lead (ns), clock-5
+     - Fast lead (ns), clock-5
+   * - accumulator 0 and 2
+     - 0.645
+     - 0.772
+     - 0.359
+   * - accumulator 1 and 3
+     - 0.767
+     - 0.765 to 0.766
+     - 0.354 to 0.355
+   * - residual 0 to 3
+     - 0.725 to 0.728
+     - 0.882 to 0.885
+     - 0.411 to 0.413
+   * - pilot 0 and 1
+     - 0.852 to 0.854
+     - 0.854 to 0.857
+     - 0.388 to 0.389
+
+Every bank is now within the slow band. The residual stage that was taken out was worth 0.157 ns at the slow
+corner, not the 0.09 ns that the ECO assumes, so the residual banks went from the bottom of the band to its top, and
+at the fast corner they are 13 ps over the 0.4 ns that the check allows. The review asks for about 0.3 ns there.
+The ECO's stage delay should be measured rather than assumed; until then this stays a miss of the check.

@@ -369,3 +369,25 @@ the nets over the ratio and writes the database that the checkpoint held. For th
 
 Still to try for the antenna round: one iteration of repair_antennas, as GRT-0121 asks, and diodes for the nets
 that the repair changes before the ECO's route rather than after it.
+
+eco-4
+-----
+
+The second ECO round (5_4) on eco-3's database, 8 threads. Its own extraction read the layout exactly as signoff-3
+had, and the repair then had 88 nets to change::
+
+    routed: slow setup -0.286 hold 0.027 ns
+    routed: fast setup 3.078 hold -0.053 ns
+    macro clock: accumulator mean lead 0.769 ns routed, 0 delay stages taken out
+    macro clock: residual mean lead 0.884 ns routed, 0 delay stages taken out
+    [INFO RSZ-0034] Found 69 slew violations.
+    [INFO RSZ-0036] Found 135 capacitance violations.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    repaired: slow setup 0.023 hold 0.100 ns
+    repaired: fast setup 3.078 hold 0.022 ns
+    eco: 90425 cells kept in place, 88 nets changed
+    [INFO DRT-0199]   Number of violations = 732.     (first pass)
+    [INFO DRT-0199]   Number of violations = 0.       (fourth pass, 9 minutes in all)
+    antennas: 19 nets over the ratio at the end of the stage
+
+The round took 25 minutes. The final views of this pass come from it (``make final``, FINAL_FROM 5_4_eco).

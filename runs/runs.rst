@@ -296,3 +296,57 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 0 after the ECO's route, 20 antenna nets; 192 in the antenna round
      - 2,715,779 (62%)
      - routing.rst
+   * - clock-5
+     - clock report on eco-3 with sign-off's parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - drc-2
+     - sign-off's DRC alone on route-11 (two extra rule groups stopped after 2 h 15 min)
+     -
+     -
+     -
+     -
+     - 183 NW.b1 markers, all on the black-boxed SRAMs
+     -
+     - signoff.rst
+   * - nwell-1
+     - the kit's wells rules on clips of drc-2's GDS and on the streamed GDS
+     -
+     -
+     -
+     -
+     - 0 markers on the streamed GDS with the kit's SRAM layouts
+     -
+     - signoff.rst
+   * - signoff-3
+     - full sign-off run on eco-3, stopped in the extra DRC rule groups
+     - -0.286 (22 endpoints)
+     - -2.758
+     - -0.053 (fast, 3 A_BIST_DIN pins)
+     -
+     - routing, grid, ir and lvs pass; 20 antenna nets
+     - 2,715,779 (62%)
+     - signoff.rst
+   * - eco-4
+     - second ECO round on eco-3
+     - -0.286 routed, +0.023 after repair
+     -
+     - -0.053 routed (fast), +0.022 after repair
+     -
+     - 0 after the route, 19 antenna nets
+     - 2,715,958 (62%)
+     - routing.rst
+   * - wells-1
+     - make wells-check on the streamed GDS of eco-4 (wells-check-bad fails, as it must)
+     -
+     -
+     -
+     -
+     - 0 markers
+     -
+     - signoff.rst

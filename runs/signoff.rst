@@ -225,3 +225,34 @@ and the second round's extraction of this layout read -0.286 ns and -0.053 ns ho
 picosecond. The clock slew miss is a leaf net of the register tree whose driver sits below accumulator bank 2 and
 whose seven flops lie in the channel above it, so the leaf wire crosses the bank (x 507 to 663, y 1179 to 1436).
 The extra DRC rule groups ran for over two hours here as in drc-2.
+
+signoff-4
+---------
+
+``signoff run signoff/sfn_echo.toml -j 12 --record`` on the layout of eco-4 (two ECO rounds on route-11), with the
+extra DRC rule groups left out (``[decks] extra_rules = false``) and the pending list written from the second ECO
+round's own extraction and signoff-3. The tool's lines::
+
+    PASS  lock, design, size, structure, bench (16 of 16), coverage, crossings, grid, equiv, placement, macros,
+          parasitics, corners, gatesim (22 of 22), exceptions, constrained, sdc, power, mutants, rtl, ir
+    OPEN  antenna      0 of 1 items passed, 262 s
+            fail nets: 19 nets break an antenna rule: _033708_ on Metal4 at _248438_/D (ratio 303.20, at most 200.00),
+            net37138 on Metal4 at fanout34061/A (ratio 520.56, at most 200.00), ... and 16 more
+    OPEN  electrical   9 of 19 items passed, 656 s
+            fail slew/func/slow_1p08V_125C: 47 pins over; worst place23721/A 2.92 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 64 pins over; worst u_accumulator.bist_read_data[142]$_DFF_PN0_/Q
+                 357.3 fF (at most 300)
+            fail slew/func/typ_1p20V_25C: 3 pins over; worst u_extractor.g_bank[0].u_bank.u_macro/A_DIN[15] 0.5464 ns
+    OPEN  slack        38 of 39 items passed, 672 s
+            fail setup/func/slow_1p08V_125C: -0.26156 ns (at least 0), u_accumulator.bist_read_data[70]$_DFF_PN0_/Q to
+                 u_accumulator.copy_data[46]$_DFF_PN0_/D; 23 of 25287 endpoints miss, by 2.553 ns in all
+    OPEN  clocks       20 of 22 items passed, 1757 s
+            fail slew/func/typ_1p20V_25C: 283.01 ps (at most 150), u_correlator.drain_pass[2]$_DFFE_PN0N_/CLK
+    FAIL  routing      5 of 6 items passed, 2430 s
+            fail rules/Metal_Spacing/TopMetal1: 1 in routing/violations.txt: VSS and net32726 at 1380.940 1182.150 um
+
+Hold now passes at every corner in both modes, and the second round took the slow-corner electrical misses from
+60 and 68 pins to 47 and 64. Setup moved only from -0.286 to -0.262 ns: the round's repair read +0.023 ns on its
+own estimate of the 15 new buffers' wires, and the routed wires of those nets undo most of it. The routing check
+found one TopMetal1 spacing violation against a VSS strap that the router's own check did not report; it was not in
+the pending list, so the run fails on it, and it now has a row.
