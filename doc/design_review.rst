@@ -78,10 +78,9 @@ README's table of open items.
      - The SRAM data pins need 1.05 to 1.11 ns of hold at the slow corner and 0.41 ns at the fast one. With no
        macro clock lead about 570 input pins need a delay cell each.
      - Macro clock lead of about 0.7 to 0.9 ns at the slow corner from buffer stages, checked at both corners.
-     - Macro clock lead in runs/clock_tree.rst: routed, make clock-report gives 0.645 to 0.854 ns slow (accumulator
-       banks 0 and 2 short at 0.645) and 0.307 to 0.388 ns fast (clock-4). Routed hold in signoff-2: no SRAM data or
-       address pin misses; 4 endpoints miss by up to 0.038 ns at the fast corner, all on A_BIST_BM pins of
-       accumulator bank 2, whose A_BIST_CLK stays on the register tree. Open until the ECO's repair is routed
+     - Macro clock lead in runs/clock_tree.rst: routed, make clock-report on sign-off's parasitics gives 0.765 to
+       0.885 ns slow and 0.354 to 0.413 ns fast after the first ECO round (clock-5); the residual banks are 13 ps
+       over the check's 0.4 ns at the fast corner. Routed hold in signoff-4 is met at every corner in both modes
    * - R10
      - medium
      - A product copy feeding four sites drives 8 select pins and its scan output, 9 loads against the Liberty

@@ -350,3 +350,12 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 0 markers
      -
      - signoff.rst
+   * - signoff-4
+     - full sign-off run on eco-4 (SIGNOFF FAIL on one routing spacing; five groups open)
+     - -0.262 (23 endpoints)
+     - -2.553
+     - +0.022 (met at every corner)
+     -
+     - 1 TM1.b; 53 NW.b1 on the black-boxed SRAMs; 19 antenna nets
+     - 1,637,230 in cells (62% with macros)
+     - signoff.rst

@@ -255,4 +255,21 @@ Hold now passes at every corner in both modes, and the second round took the slo
 60 and 68 pins to 47 and 64. Setup moved only from -0.286 to -0.262 ns: the round's repair read +0.023 ns on its
 own estimate of the 15 new buffers' wires, and the routed wires of those nets undo most of it. The routing check
 found one TopMetal1 spacing violation against a VSS strap that the router's own check did not report; it was not in
-the pending list, so the run fails on it, and it now has a row.
+the pending list, so the run fails on it, and it now has a row. The rest of the run::
+
+    PASS  lvs          11 of 11 items passed, 2969 s
+    OPEN  drc          3 of 5 items passed, 3123 s
+            fail rule/NW.b1: 53 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+                 at (1924.64, 1767.87) in sfn_echo, (1924.64, 1738.80) in sfn_echo, ... and 50 more
+            fail rule/TM1.b: 1 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 um.' at (1380.94, 1182.15)
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL sfn_echo (not signed off): 23 passed; failed: routing; open: antenna, drc, slack, clocks,
+          electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The run took 52 minutes. The NW.b1 markers are groups 1 and 2 of drc-2 (the right edges of accumulator banks 1
+and 3, and the row below pilot bank 0); this time the deck's GDS held no array NWell inside pilot bank 0, so group
+3 did not appear. The TM1.b marker is the routing miss above. The kit's wells rules on the streamed GDS of this
+layout find no marker (wells-1, ``make wells-check``, 19 minutes on one thread). runs/signoff.csv holds this run's
+figures.
