@@ -273,3 +273,24 @@ and 3, and the row below pilot bank 0); this time the deck's GDS held no array N
 3 did not appear. The TM1.b marker is the routing miss above. The kit's wells rules on the streamed GDS of this
 layout find no marker (wells-1, ``make wells-check``, 19 minutes on one thread). runs/signoff.csv holds this run's
 figures.
+
+The project's own checks on the same layout, with signoff-4's SPEF for the clock report (own-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan-check-routed
+     - 35 passed, 0 failed
+   * - targets-check
+     - 9 passed, 0 failed
+   * - scan-sim
+     - SCAN PASS 8 chains, 550 s
+   * - wells-check
+     - no marker (wells-1)
+   * - clock-report
+     - slow 18 passed (lead 0.765 to 0.886 ns); fast 14 passed, 4 failed (residual banks 0.411 to 0.413 ns)
+
+The failing runs of these checks (-bad targets) ran on eco-3's layout in this pass (floorplan, targets, scan) and on
+a spoiled GDS (wells), and each failed as it must.
