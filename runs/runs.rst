@@ -359,3 +359,12 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 1 TM1.b; 53 NW.b1 on the black-boxed SRAMs; 19 antenna nets
      - 1,637,230 in cells (62% with macros)
      - signoff.rst
+   * - own-4
+     - the project's own checks on eco-4
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
