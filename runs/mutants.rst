@@ -89,3 +89,72 @@ only by the 24-symbol full-scale case, and the quick case was sized so that it s
 below saturation at shift 12. Seven mutants that mutants-3 recorded against fifo_full or bist are now recorded
 against reset_traffic or ahb. The bar for all modules is met with no margin, so a fifth
 survivor would fail it, and the four that remain cannot be answered with tests.
+
+mutants-5
+---------
+
+Survivor 5 now has a test. The specification asserts every reset asynchronously and lets test_mode hold the reset
+synchronisers transparent (sections Resets and Test), so with test_mode high a core reset must clear the core flops
+and release them without a single core_clk edge. The resets run now checks this. After a core reset it writes
+SITE_SEED[11] once, which leaves the request toggle at 1 in all four stages of the core's request synchroniser. It
+then holds core_clk low, applies a core reset of 260.4 ns, restarts the clock and reads SITE_SEED[11], which must be
+0. A stage that kept its 1 replays the write as soon as the clock returns. In function mode the two release edges of
+reset_sync and the two-stage fabric flag flush such a stage before a request can be taken, which is why no earlier
+run reached it.
+
+We saw the check fail on a copy of the RTL whose request synchroniser has no reset, built with assertions off as the
+mutant runs are. The previous bench passes on that copy, and the new one stops with the line that mutants-5 also
+logged for mutant 5::
+
+    ERROR   87677.7 ns: SITE_SEED after a core reset with core_clk stopped is 000000000ace1357, expected 0000000000000000
+
+The run, 15.5 minutes on 4 cores::
+
+    signoff run signoff/sfn_echo.toml --only lock,design,bench,coverage,mutants -j 4
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        16 of 16 items passed, 184 s
+    PASS  coverage     4 of 4 items passed, 188 s
+    PASS  mutants      2 of 2 items passed, 931 s
+    all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+    5,all,caught,test=resets,rtl/sync_bit.sv:14: u_handshake.u_request_sync.stage is never reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - mutants-4
+     - 26 of 30
+     - 20 of 20
+     - 5, 10, 21, 26
+   * - mutants-5
+     - 27 of 30
+     - 20 of 20
+     - 10, 21, 26
+
+Three survivors remain, and none of them changes an output for any input:
+
+- Survivor 10. The correlator's busy is read only by integration_control in START, which is reached only after the
+  last write-back of the previous symbol. That write-back comes a few cycles after busy has fallen in both versions,
+  and every abort clears busy in both.
+- Survivor 21. The difference copy is loaded on every core_clk edge from the dot products, which do reset. The site
+  accumulators take it only for a pilot in stage 5, and the first pilot of a pass restarts them before any drain, so
+  a stale copy never reaches the hold chain, even after a core reset with core_clk stopped.
+- Survivor 26. A signed compare with zero reads only bit 15 of value_i, so inverting bit 4 changes nothing.
+
+For 10 and 21 the only test left is a look at internal state. We tried checking both registers at the end of each
+core reset by hierarchical reference, and sign-off's design check refuses it::
+
+    fail bench/inside: 2 places where the bench reaches inside the design: tb/sfn_echo_tb.sv:1410 dut.u_handshake, tb/sfn_echo_tb.sv:1411 dut.u_correlator
+
+The bench also runs on the netlists in gatesim, where those names no longer exist, so the check was not kept. The
+two survivors stay within the bar, which now has one mutant of margin.
+
+The bench runs took 95.7 s in all before the change and 94.0 s after it, each in a run of the bench alone on a
+loaded machine. In the group run above they took 101 s beside the coverage and mutant builds. The lock check had
+nothing to compare in this checkout and reported N/A. gatesim was not run, so the new test has not been seen on the
+netlists.

@@ -243,10 +243,11 @@ module sfn_echo_tb;
 
   // CLOCKS
   realtime core_period = DEFAULT_CORE_PERIOD;
+  bit core_clock_held = 1'b0;  // core_clk falls and stays low
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = DEFAULT_CORE_PERIOD;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever #(core_period / 2.0) core_clk = !core_clk && !core_clock_held;
   end
 
   initial begin
@@ -2369,10 +2370,36 @@ module sfn_echo_tb;
     reg_expect(INT_CONFIG, 32'h7F3F, INT_CONFIG_RESET, "INT_CONFIG after core_rst_n with test_mode high");
     fe_idle(16);
     check(pilot_ready, "pilot_ready low after the resets with test_mode high");
+    check_core_reset_without_clock();
     test_mode = 1'b0;
     core_cycles(8);
     reg_write(target, 32'h2468_ACE0);
     reg_expect(target, 32'h7FFF_FFFF, 32'h2468_ACE0, "SITE_SEED written after test_mode falls");
+  endtask
+
+  // CORE RESET WITH CORE_CLK STOPPED
+  // test_mode hands core_rst_n straight to the flops, so a core reset applied while core_clk stands
+  // still must clear them with no clock edge at all. One write after a core reset leaves the request
+  // toggle at 1, and a stage of its synchroniser that kept that 1 through the second reset would
+  // replay the write once the clock returns.
+  task automatic check_core_reset_without_clock();
+    logic [11:0] target;
+    logic [31:0] data;
+    target = SITE_SEED + 12'h2C;
+    core_reset_now();
+    reg_write_retry(target, 32'h0ACE_1357);
+    core_cycles(8);
+
+    core_clock_held = 1'b1;
+    #(core_period);
+    core_reset_now();
+    #(core_period);
+    core_clock_held = 1'b0;
+
+    reg_read_retry(target, data);
+    check_value("SITE_SEED after a core reset with core_clk stopped", data & 32'h7FFF_FFFF, 32'h0);
+    reg_write(target, 32'h3579_BDF1);
+    reg_expect(target, 32'h7FFF_FFFF, 32'h3579_BDF1, "SITE_SEED written after a core reset with core_clk stopped");
   endtask
 
   // HRESETN OVER A CORE ACCESS
