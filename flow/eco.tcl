@@ -14,13 +14,6 @@ source $::env(SFN_ROOT)/flow/routing.tcl
 
 set block [ord::get_db_block]
 
-# ROUTED PARASITICS
-# From the extraction stage, scaled for each corner as sign-off scales them.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/${round}_extract_$corner.spef
-}
-report_slack "routed"
-
 # CHANGED NETS
 # Each net's pins, with their cells' masters and places, before the repair. A net whose list changes loses its wires
 # and is routed again; the others keep theirs.
@@ -60,6 +53,28 @@ set kept [dict create]
 foreach inst [$block getInsts] {
   dict set kept [$inst getName] [[$inst getMaster] getName]
 }
+
+# ROUTED PARASITICS
+# From the extraction stage, scaled for each corner as sign-off scales them. Every net is first estimated from its
+# placement, so that the repair estimates the nets that it changes; without that it falls back to wire-load models,
+# which gave the new buffers of eco-3 and eco-4 no wire at all and left 0.26 ns of setup and 111 slew and capacitance
+# misses on the extracted wires. The extraction of eco-4 reads 1.12 to 1.23 times the placement estimate (median by
+# net size), so the estimate is scaled by 1.25.
+set wire_scale 1.25
+set scene [sta::cmd_scene]
+set_wire_rc -signal -resistance [expr {$wire_scale * [est::wire_signal_resistance $scene] * 1e-9}] \
+  -capacitance [expr {$wire_scale * [est::wire_signal_capacitance $scene] * 1e6}]
+
+# The parasitics are read after the fill is out, and again after any change made through the database, since the
+# resizer stops on nets that changed behind its back (EST-0104).
+proc read_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build/${::round}_extract_$corner.spef
+  }
+}
+read_parasitics
+report_slack "routed"
 
 # MACRO CLOCK LEAD
 # Leads are measured against the register mean on the routed wires.
@@ -121,12 +136,14 @@ proc drop_near_repeaters {pin} {
   }
   return $dropped
 }
+set clock_changes 0
 foreach group {accumulator residual pilot} {
   foreach pin [macro_clock_pins $group] {
     sta::worst_slack_cmd max
     set lead [pin_lead $pin]
     if {$lead < $lead_low} {
       set dropped [drop_near_repeaters $pin]
+      incr clock_changes [llength $dropped]
       puts "macro clock: [get_full_name $pin] lead [format %.3f $lead] ns routed, repeaters taken out: $dropped"
     }
   }
@@ -158,20 +175,194 @@ foreach group {accumulator residual pilot} {
     incr trimmed
   }
   puts "macro clock: $group mean lead [format %.3f $lead] ns routed, $trimmed delay stages taken out"
+  incr clock_changes $trimmed
+}
+if {$clock_changes} {
+  read_parasitics
+}
+
+# CLOCK PIN SLEW
+# A few leaf buffers of the register tree sit across a macro from their flops (the drain pass flop and the site
+# accumulators of lane 0 beyond accumulator bank 2), and their long wires give those clock pins over 0.2 ns of slew
+# at the slow corner. The flops over the limit get a buffer of the leaf's own size at their centre.
+set clock_slew_limit 0.15
+set slow_clock_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    dict lappend slow_clock_pins [get_nets -of_objects $pin] $pin
+  }
+}
+set clock_buffers 0
+dict for {net pins} $slow_clock_pins {
+  set db_net [sta::sta_to_db_net $net]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set micron [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / [llength $pins] / double($micron)}] [expr {$y / [llength $pins] / double($micron)}]]
+  insert_buffer -buffer_cell [[[[$db_net getFirstOutput] getInst] getMaster] getName] -net $net -load_pins $pins \
+    -location $location -buffer_name eco_clock_${round}_$clock_buffers -net_name eco_clock_net_${round}_$clock_buffers
+  puts "clock slew: [llength $pins] pins of [$db_net getName] behind a buffer at $location"
+  incr clock_buffers
 }
 
 # REPAIR
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+
+# Drivers that the repair leaves over their slew or capacitance limit on the extracted wires, mostly two-pin nets that
+# run around a macro, get a strong buffer beside them.
+proc electrical_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set log [utl::teeStringEnd]
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach line [split $log "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> cell pin]} {
+      continue
+    }
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+    }
+    if {$inst eq "NULL"} {
+      error "electrical: no instance $cell in the design"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {[$net getSigType] ne "CLOCK"} {
+      dict set drivers $net [$net getFirstOutput]
+    }
+  }
+  return $drivers
+}
+set drive_buffers 0
+dict for {net driver} [electrical_violators] {
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set micron [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name eco_drive_${round}_$drive_buffers -net_name eco_drive_net_${round}_$drive_buffers
+  incr drive_buffers
+}
+puts "electrical: $drive_buffers drivers buffered, [dict size [electrical_violators]] nets still over a limit"
+
+# The setup margin covers the longer routes of the changed nets; the placement estimate of the nets that cross a
+# macro reads half their extracted capacitance.
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02
 report_slack "repaired"
 
-# Cells that the repair left as they were stay in place; new and resized cells are legalized around them.
+# ANTENNA DIODES
+# The sink pins that the round before left over the antenna ratio get a diode before routing, since a diode round
+# after the ECO's route stalled (eco-2, eco-3).
+set previous_antennas $build/[string map {_route ""} $::env(ECO_FROM)]_antennas.rpt
+set report [open $previous_antennas]
+set sink ""
+set diode_pins [dict create]
+while {[gets $report line] >= 0} {
+  if {[regexp {^\s*Pin:\s+(\S+)} $line -> sink]} {
+    continue
+  }
+  if {[string match "*(VIOLATED)*" $line] && $sink ne ""} {
+    dict set diode_pins $sink 1
+  }
+}
+close $report
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach sink [dict keys $diode_pins] {
+  set slash [string last "/" $sink]
+  set inst [$block findInst [string range $sink 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    puts "antenna diodes: $sink is no longer in the design"
+    continue
+  }
+  set iterm [$inst findITerm [string range $sink [expr {$slash + 1}] end]]
+  set diode [odb::dbInst_create $block $diode_master eco_diode_${round}_$diodes]
+  $diode setLocation {*}[$inst getLocation]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$iterm getNet]
+  incr diodes
+}
+puts "antenna diodes: $diodes sink pins from [file tail $previous_antennas]"
+
+# NWELL KEEP-OUT
+# Sign-off's layout check holds the SRAMs as black boxes whose NWell has no tap, so the kit's spacing of 1.8 um for
+# NWell of different potential applies between a macro and the rows beside it (NW.b1 beside accumulator banks 1 and 3
+# and below pilot bank 0, drc-2). Cells are kept at the distance that clears it at any potential: 2.10 um at the sides
+# and, at the bottom and top, 2.415 or 2.19 um where the NWell side of a row faces the macro (0.43 or 0.205 um where
+# its PWell side does).
+proc facing_row {block y below} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {($below && [$box yMax] <= $y && $y - [$box yMax] < [$box dy]) ||
+        (!$below && [$box yMin] >= $y && [$box yMin] - $y < [$box dy])} {
+      return $row
+    }
+  }
+  return "NULL"
+}
+set micron [$block getDbUnitsPerMicron]
+set keep_out {}
+foreach memory [memory_instances [find_memories]] {
+  set box [$memory getBBox]
+  set flipped [expr {[$memory getOrient] eq "MX"}]
+  set side [expr {round(2.10 * $micron)}]
+  lappend keep_out [list [expr {[$box xMin] - $side}] [$box yMin] [$box xMin] [$box yMax]]
+  lappend keep_out [list [$box xMax] [$box yMin] [expr {[$box xMax] + $side}] [$box yMax]]
+  foreach {edge below} [list [$box yMin] 1 [$box yMax] 0] {
+    set row [facing_row $block $edge $below]
+    if {$row eq "NULL"} {
+      continue
+    }
+    # R0 rows have their NWell at the top.
+    set nwell_faces [expr {([$row getOrient] eq "R0") == $below}]
+    set far_side [expr {$below != $flipped}]
+    set clearance [dict get {11 2.415 10 2.19 01 0.43 00 0.205} "$nwell_faces$far_side"]
+    puts "nwell keep-out: [$memory getName] [expr {$below ? "bottom" : "top"}] row [$row getOrient], $clearance um"
+    set clearance [expr {round($clearance * $micron)}]
+    if {$below} {
+      lappend keep_out [list [$box xMin] [expr {$edge - $clearance}] [$box xMax] $edge]
+    } else {
+      lappend keep_out [list [$box xMin] $edge [$box xMax] [expr {$edge + $clearance}]]
+    }
+  }
+}
+foreach zone $keep_out {
+  odb::dbBlockage_create $block {*}$zone
+}
+proc in_keep_out {inst zones} {
+  set box [$inst getBBox]
+  foreach zone $zones {
+    lassign $zone x1 y1 x2 y2
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cells that the repair left as they were stay in place; new and resized cells, and cells in the keep-out, are
+# legalized around them.
 set locked {}
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $kept $name]
-      && [dict get $kept $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[in_keep_out $inst $keep_out]} {
+    incr moved
+    continue
+  }
+  if {[dict exists $kept $name] && [dict get $kept $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -181,6 +372,17 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set left 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [in_keep_out $inst $keep_out]} {
+    incr left
+  }
+}
+if {$left} {
+  error "eco: $left cells still in the NWell keep-out after legalization"
+}
+puts "nwell keep-out: [llength $keep_out] zones, $moved cells moved out"
+
 
 set after [net_pins]
 set rerouted 0
@@ -194,6 +396,22 @@ dict for {name pins} $after {
   }
   incr rerouted
 }
+
+# Nets that sign-off's routing check found too close to a strap on the routed database before are routed again.
+foreach name [split [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]] {
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    puts "eco: net $name to route again is not in this database, so it keeps its wires"
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 puts "eco: [llength $locked] cells kept in place, $rerouted nets changed"
 
 global_route -end_incremental
@@ -201,6 +419,14 @@ global_route -end_incremental
 # DETAILED ROUTING
 set route_arguments [list -verbose 1 -output_drc $build/${round}_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30]
 place_fill
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" && [in_keep_out $inst $keep_out]} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+puts "nwell keep-out: $fill_removed fill cells taken out"
 detailed_route {*}$route_arguments
 
 # ANTENNAS
