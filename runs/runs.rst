@@ -80,6 +80,15 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - mutants.rst
+   * - mutants-5
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
    * - place-3
      - detailed placement, chains stitched
      - +0.136
