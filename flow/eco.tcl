@@ -37,13 +37,15 @@ proc net_pins {} {
   return $pins
 }
 
-# The incremental global routes of the repair and of the antenna round count the same room per layer as the global
-# route stage. eco-2 ran without these, and after its antenna round the detailed router kept about 150 shorts among
-# accumulator read nets on TopMetal1 and Metal4 beside the bank column.
+# The incremental global routes of the repair count the room per layer as the global route stage does, except on
+# TopMetal1. Over an SRAM it is the only upright layer, and its 1.64 um wires at 1.64 um spacing fill only two of three
+# 2.28 um tracks, less the supply straps. At 0.35 the third round sent about 250 accumulator read and write nets
+# over bank 3, where the detailed router stalled at about 300 shorts and spacing errors, 220 of them on TopMetal1
+# (eco-5a).
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.0
-set_global_routing_layer_adjustment TopMetal1 0.35
+set_global_routing_layer_adjustment TopMetal1 0.5
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 remove_fillers
