@@ -39,9 +39,8 @@ proc net_pins {} {
 
 # The incremental global routes of the repair count the room per layer as the global route stage does, except on
 # TopMetal1. Over an SRAM it is the only upright layer, and its 1.64 um wires at 1.64 um spacing fill only two of three
-# 2.28 um tracks, less the supply straps. At 0.35 the third round sent about 250 accumulator read and write nets
-# over bank 3, where the detailed router stalled at about 300 shorts and spacing errors, 220 of them on TopMetal1
-# (eco-5a).
+# 2.28 um tracks, less the supply straps. Note that raising the adjustment from 0.35 to 0.5 left the third round's
+# detailed route exactly as it was (eco-5b).
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.0
@@ -398,6 +397,48 @@ dict for {name pins} $after {
   }
   incr rerouted
 }
+
+# Over an SRAM, TopMetal1 is the only upright layer. When only the changed nets were routed again, the nets that kept
+# their wires held its tracks over accumulator bank 3, and the router stalled at about 300 violations there, 220 of
+# them on TopMetal1 (eco-5a). Every net with pins below and above a macro, inside its width, is therefore routed again
+# with them.
+set crossing 0
+set memory_boxes {}
+foreach memory [memory_instances [find_memories]] {
+  lappend memory_boxes [$memory getBBox]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend points [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  foreach box $memory_boxes {
+    set below 0
+    set above 0
+    foreach point $points {
+      lassign $point x y
+      if {$x >= [$box xMin] && $x <= [$box xMax]} {
+        if {$y < [$box yMin]} {
+          set below 1
+        } elseif {$y > [$box yMax]} {
+          set above 1
+        }
+      }
+    }
+    if {$below && $above} {
+      odb::dbWire_destroy [$net getWire]
+      incr crossing
+      incr rerouted
+      break
+    }
+  }
+}
+puts "eco: $crossing nets across a macro routed again with the changed nets"
 
 # Nets that sign-off's routing check found too close to a strap on the routed database before are routed again.
 foreach name [split [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]] {
