@@ -37,14 +37,14 @@ proc net_pins {} {
   return $pins
 }
 
-# The incremental global routes of the repair count the room per layer as the global route stage does, except on
-# TopMetal1. Over an SRAM it is the only upright layer, and its 1.64 um wires at 1.64 um spacing fill only two of three
-# 2.28 um tracks, less the supply straps. Note that raising the adjustment from 0.35 to 0.5 left the third round's
-# detailed route exactly as it was (eco-5b).
+# The incremental global routes of the repair count the same room per layer as the global route stage. eco-2 ran
+# without these, and after its antenna round the detailed router kept about 150 shorts among accumulator read nets on
+# TopMetal1 and Metal4 beside the bank column. A TopMetal1 adjustment of 0.5 left the detailed route of the third
+# round exactly as it was (eco-5b).
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.0
-set_global_routing_layer_adjustment TopMetal1 0.5
+set_global_routing_layer_adjustment TopMetal1 0.35
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 remove_fillers
@@ -212,7 +212,14 @@ dict for {net pins} $slow_clock_pins {
 }
 
 # REPAIR
-repair_design -slew_margin 20 -cap_margin 20
+# The electrical repair can be left out of a round (ECO_ELECTRICAL 0). With it, the third round changed 734 nets,
+# many of them accumulator read and write nets across bank 3, and the detailed router stalled at about 300 violations
+# on TopMetal1 over that bank, where it is the only upright layer (eco-5a); routing every net across a macro again as
+# well left about 420 (eco-5c).
+set electrical [expr {[info exists ::env(ECO_ELECTRICAL)] ? $::env(ECO_ELECTRICAL) : 1}]
+if {$electrical} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 
 # Drivers that the repair leaves over their slew or capacitance limit on the extracted wires, mostly two-pin nets that
 # run around a macro, get a strong buffer beside them.
@@ -241,7 +248,7 @@ proc electrical_violators {} {
   return $drivers
 }
 set drive_buffers 0
-dict for {net driver} [electrical_violators] {
+dict for {net driver} [expr {$electrical ? [electrical_violators] : {}}] {
   if {$driver eq "NULL"} {
     continue
   }
@@ -397,48 +404,6 @@ dict for {name pins} $after {
   }
   incr rerouted
 }
-
-# Over an SRAM, TopMetal1 is the only upright layer. When only the changed nets were routed again, the nets that kept
-# their wires held its tracks over accumulator bank 3, and the router stalled at about 300 violations there, 220 of
-# them on TopMetal1 (eco-5a). Every net with pins below and above a macro, inside its width, is therefore routed again
-# with them.
-set crossing 0
-set memory_boxes {}
-foreach memory [memory_instances [find_memories]] {
-  lappend memory_boxes [$memory getBBox]
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set points {}
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      lappend points [lrange [$iterm getAvgXY] 1 2]
-    }
-  }
-  foreach box $memory_boxes {
-    set below 0
-    set above 0
-    foreach point $points {
-      lassign $point x y
-      if {$x >= [$box xMin] && $x <= [$box xMax]} {
-        if {$y < [$box yMin]} {
-          set below 1
-        } elseif {$y > [$box yMax]} {
-          set above 1
-        }
-      }
-    }
-    if {$below && $above} {
-      odb::dbWire_destroy [$net getWire]
-      incr crossing
-      incr rerouted
-      break
-    }
-  }
-}
-puts "eco: $crossing nets across a macro routed again with the changed nets"
 
 # Nets that sign-off's routing check found too close to a strap on the routed database before are routed again.
 foreach name [split [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]] {

@@ -124,12 +124,13 @@ $(SFN_BUILD)/5_4_eco.odb: $(SFN_BUILD)/5_3_eco.odb $(SFN_BUILD)/5_4_extract_slow
 	  -log $(SFN_BUILD)/5_4_eco.log $(SFN_ROOT)/flow/eco.tcl
 
 # The third round also routes again the net that sign-off's routing check found 1.2 um from a TopMetal1 supply strap
-# on the second round's layout (signoff-4).
+# on the second round's layout (signoff-4). It leaves out the electrical repair, whose reroutes across accumulator
+# bank 3 the detailed router could not finish (eco-5a, eco-5c).
 $(SFN_BUILD)/5_5_extract_slow.spef $(SFN_BUILD)/5_5_extract_fast.spef &: $(SFN_BUILD)/5_4_eco.odb $(SFN_BUILD)/inputs/extract.sha
 	ECO_ROUND=5_5 ECO_FROM=5_4_eco $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/5_5_extract.log $(SFN_ROOT)/flow/extract.tcl
 
 $(SFN_BUILD)/5_5_eco.odb: $(SFN_BUILD)/5_4_eco.odb $(SFN_BUILD)/5_5_extract_slow.spef $(SFN_BUILD)/inputs/eco.sha
-	ECO_ROUND=5_5 ECO_FROM=5_4_eco ECO_REROUTE=net32726 $(STAGE_TIME) openroad -no_init -threads $(ECO_CORES) -exit \
+	ECO_ROUND=5_5 ECO_FROM=5_4_eco ECO_REROUTE=net32726 ECO_ELECTRICAL=0 $(STAGE_TIME) openroad -no_init -threads $(ECO_CORES) -exit \
 	  -log $(SFN_BUILD)/5_5_eco.log $(SFN_ROOT)/flow/eco.tcl
 
 # FINAL VIEWS
