@@ -391,3 +391,45 @@ had, and the repair then had 88 nets to change::
     antennas: 19 nets over the ratio at the end of the stage
 
 The round took 25 minutes. The final views of this pass come from it (``make final``, FINAL_FROM 5_4_eco).
+
+eco-5a, eco-5b and eco-5c
+-------------------------
+
+Third ECO round (5_5) on eco-4's database, 11 threads, stopped each time in its detailed route. eco-4's log shows
+why its repair had missed on the extracted wires::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+Every net that the repair changed lost its extracted parasitics and was timed with no wire at all, so the repair saw
++0.023 ns where sign-off read -0.262 ns, and it buffered 15 of 135 capacitance violators. A probe on eco-4's
+database compared the placement estimate of every net with its extraction: the extraction reads 1.12 to 1.23 times
+the estimate in the median of each size bin, and up to 3.5 times on the accumulator read nets that run across bank 3
+(accumulator_read_data[70], 108 fF estimated, 378 fF extracted). The round now estimates every net from placement
+with the wire scaled by 1.25 before it reads the SPEF, so the nets that the repair changes get an estimate. It also
+puts buffers on the clock pins over 0.15 ns of slew, diodes on the 24 sink pins over the antenna ratio, keeps cells
+out of an NWell keep-out beside the SRAMs, and routes net32726 again. Its lines in eco-5a::
+
+    clock slew: 6 pins of clknet_3_2__leaf_u_correlator.u_lane_even.g_site\[12\].u_site.gated_clk behind a buffer ...
+    [INFO RSZ-0038] Inserted 170 buffers in 307 nets.
+    electrical: 19 drivers buffered, 0 nets still over a limit
+    repaired: slow setup 0.104 hold 0.101 ns
+    antenna diodes: 24 sink pins from 5_4_eco_antennas.rpt
+    nwell keep-out: 36 zones, 117 cells moved out
+    eco: 90309 cells kept in place, 734 nets changed
+    [INFO DRT-0199]   Number of violations = 6457.    (first pass)
+    [INFO DRT-0199]   Number of violations = 274.     (eighth pass)
+
+The route stalled. Of the 303 violations of its fifth pass, 220 were on TopMetal1, and 253 lay between x 1500 and
+1700 um and y 1100 and 1400 um, over accumulator bank 3 and just below it, between accumulator read and write nets and
+the repeaters of the read nets. Over an
+SRAM TopMetal1 is the only upright layer, and its 1.64 um wires at 1.64 um spacing fill only two of every three
+2.28 um tracks.
+
+- eco-5b raised the TopMetal1 adjustment of the incremental global route from 0.35 to 0.5. The detailed route gave
+  the same counts pass by pass (6457, 929, 850, 335, 329, 303), so the guides were not the cause.
+- eco-5c also routed again every net with pins below and above a macro inside its width (785 nets, 1518 in all), so
+  that the nets that kept their wires would not hold the tracks. It stalled higher, at 424 after eight passes, 378
+  of them on TopMetal1 over the same 200 um of bank 3.
+
+All three were stopped. The electrical repair is what sends the extra nets across bank 3, so it can now be left out
+of a round (ECO_ELECTRICAL=0), and the crossing-net reroute was taken out again.
