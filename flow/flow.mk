@@ -2,13 +2,14 @@ SFN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SFN_BUILD ?= $(SFN_ROOT)/build/sfn_echo
 SFN_RTL ?= $(sort $(wildcard $(SFN_ROOT)/rtl/*.sv))
 FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
 NUM_CORES := 6
 # Detailed routing is the longest stage and runs alone, so it takes all but one core. The routed ECO leaves room for
 # a sign-off deck beside it.
 ROUTE_CORES := 14
 ECO_CORES := 11
 
-export SFN_ROOT SFN_BUILD FLOW_HOME NUM_CORES
+export SFN_ROOT SFN_BUILD FLOW_HOME PDK_ROOT NUM_CORES
 
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 ORFS_WORK := $(SFN_BUILD)/orfs

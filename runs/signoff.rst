@@ -294,3 +294,27 @@ The project's own checks on the same layout, with signoff-4's SPEF for the clock
 
 The failing runs of these checks (-bad targets) ran on eco-3's layout in this pass (floorplan, targets, scan) and on
 a spoiled GDS (wells), and each failed as it must.
+
+signoff-5
+---------
+
+``signoff run signoff/sfn_echo.toml -j 4 --record`` on the same layout as signoff-4 (eco-4), after the pending list
+gained its routing row and the bench its stopped-clock core reset (mutants-5). It ran from a second checkout of the
+same commit, with the layout files copied in, while the third ECO round used the other cores. The tool's lines::
+
+    PASS  lock, design, structure, size, equiv, crossings, placement, coverage, grid, parasitics, corners, lvs,
+          bench (16 of 16), exceptions, constrained, sdc, macros, power, gatesim (22 of 22), ir, rtl, mutants
+    OPEN  electrical   9 of 19 items passed, 1196 s
+    OPEN  slack        38 of 39 items passed, 1235 s
+    OPEN  antenna      0 of 1 items passed, 1395 s
+    OPEN  clocks       20 of 22 items passed, 3048 s
+    OPEN  drc          3 of 5 items passed, 3263 s
+    OPEN  routing      5 of 6 items passed, 3642 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN sfn_echo (not signed off): 23 passed; open: routing, antenna, drc, slack, clocks, electrical;
+          not applicable: frozen, rebuilt, levels, faults, record
+
+Every miss is now a listed row, so the verdict is OPEN rather than FAIL. The figures are those of signoff-4 to the
+digit (setup -0.26156 ns, hold +0.022286 ns, 19 antenna nets, 53 NW.b1 and one TM1.b marker, 26 clock pins at
+283 ps), and runs/signoff.csv did not change. The run took 75 minutes on four cores. The gate-level runs of the bench
+passed with the new stopped-clock reset on the netlists.
