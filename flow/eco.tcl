@@ -212,14 +212,7 @@ dict for {net pins} $slow_clock_pins {
 }
 
 # REPAIR
-# The electrical repair can be left out of a round (ECO_ELECTRICAL 0). With it, the third round changed 734 nets,
-# many of them accumulator read and write nets across bank 3, and the detailed router stalled at about 300 violations
-# on TopMetal1 over that bank, where it is the only upright layer (eco-5a); routing every net across a macro again as
-# well left about 420 (eco-5c).
-set electrical [expr {[info exists ::env(ECO_ELECTRICAL)] ? $::env(ECO_ELECTRICAL) : 1}]
-if {$electrical} {
-  repair_design -slew_margin 20 -cap_margin 20
-}
+repair_design -slew_margin 20 -cap_margin 20
 
 # Drivers that the repair leaves over their slew or capacitance limit on the extracted wires, mostly two-pin nets that
 # run around a macro, get a strong buffer beside them.
@@ -248,7 +241,7 @@ proc electrical_violators {} {
   return $drivers
 }
 set drive_buffers 0
-dict for {net driver} [expr {$electrical ? [electrical_violators] : {}}] {
+dict for {net driver} [electrical_violators] {
   if {$driver eq "NULL"} {
     continue
   }
@@ -405,21 +398,6 @@ dict for {name pins} $after {
   incr rerouted
 }
 
-# Nets that sign-off's routing check found too close to a strap on the routed database before are routed again.
-foreach name [split [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]] {
-  if {$name eq ""} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    puts "eco: net $name to route again is not in this database, so it keeps its wires"
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
 puts "eco: [llength $locked] cells kept in place, $rerouted nets changed"
 
 global_route -end_incremental
@@ -438,9 +416,8 @@ puts "nwell keep-out: $fill_removed fill cells taken out"
 detailed_route {*}$route_arguments
 
 # ANTENNAS
-# The nets that the ECO rerouted and that break the antenna ratio are counted, not repaired. A round of diodes and
-# routing after the ECO's route stalled at about 200 violations on TopMetal1 (eco-2, eco-3), so the stage leaves them
-# as a miss until a repair that converges is found.
+# The nets that this round's route leaves over the antenna ratio are counted, and the next round gives their pins a
+# diode before its route.
 set antennas [antenna_nets $build/${round}_eco_antennas.rpt]
 puts "antennas: $antennas nets over the ratio at the end of the stage"
 

@@ -24,7 +24,7 @@ floorplan: $(SFN_BUILD)/2_4_grid.odb
 place: $(SFN_BUILD)/3_3_detail.odb
 cts: $(SFN_BUILD)/4_3_repair.odb
 route: $(SFN_BUILD)/5_2_route.odb
-eco: $(SFN_BUILD)/5_5_eco.odb
+eco: $(SFN_BUILD)/5_4_eco.odb
 final: $(SFN_BUILD)/6_final.gds
 
 # INPUT CONTENT
@@ -108,7 +108,7 @@ $(SFN_BUILD)/5_1_grt.odb: $(SFN_BUILD)/4_3_repair.odb $(SFN_BUILD)/inputs/global
 $(SFN_BUILD)/5_2_route.odb: $(SFN_BUILD)/5_1_grt.odb $(SFN_BUILD)/inputs/detail_route.sha
 	$(STAGE_TIME) openroad -no_init -threads $(ROUTE_CORES) -exit -log $(SFN_BUILD)/5_2_route.log $(SFN_ROOT)/flow/detail_route.tcl
 
-# The last misses on the routed wires are repaired by a scripted ECO in three rounds, each on the database before it:
+# The last misses on the routed wires are repaired by a scripted ECO in two rounds, each on the database before it:
 # extraction in a session of its own, then repair and routing of the changed nets only.
 $(SFN_BUILD)/5_3_extract_slow.spef $(SFN_BUILD)/5_3_extract_fast.spef &: $(SFN_BUILD)/5_2_route.odb $(SFN_BUILD)/inputs/extract.sha
 	ECO_ROUND=5_3 ECO_FROM=5_2_route $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/5_3_extract.log $(SFN_ROOT)/flow/extract.tcl
@@ -124,20 +124,10 @@ $(SFN_BUILD)/5_4_eco.odb: $(SFN_BUILD)/5_3_eco.odb $(SFN_BUILD)/5_4_extract_slow
 	ECO_ROUND=5_4 ECO_FROM=5_3_eco $(STAGE_TIME) openroad -no_init -threads $(ECO_CORES) -exit \
 	  -log $(SFN_BUILD)/5_4_eco.log $(SFN_ROOT)/flow/eco.tcl
 
-# The third round also routes again the net that sign-off's routing check found 1.2 um from a TopMetal1 supply strap
-# on the second round's layout (signoff-4). It leaves out the electrical repair, whose reroutes across accumulator
-# bank 3 the detailed router could not finish (eco-5a, eco-5c).
-$(SFN_BUILD)/5_5_extract_slow.spef $(SFN_BUILD)/5_5_extract_fast.spef &: $(SFN_BUILD)/5_4_eco.odb $(SFN_BUILD)/inputs/extract.sha
-	ECO_ROUND=5_5 ECO_FROM=5_4_eco $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/5_5_extract.log $(SFN_ROOT)/flow/extract.tcl
-
-$(SFN_BUILD)/5_5_eco.odb: $(SFN_BUILD)/5_4_eco.odb $(SFN_BUILD)/5_5_extract_slow.spef $(SFN_BUILD)/inputs/eco.sha
-	ECO_ROUND=5_5 ECO_FROM=5_4_eco ECO_REROUTE=net32726 ECO_ELECTRICAL=0 $(STAGE_TIME) openroad -no_init -threads $(ECO_CORES) -exit \
-	  -log $(SFN_BUILD)/5_5_eco.log $(SFN_ROOT)/flow/eco.tcl
-
 # FINAL VIEWS
-# The final views come from the third ECO round. FINAL_FROM names another routed database (5_3_eco, 5_2_route) for
+# The final views come from the second ECO round. FINAL_FROM names another routed database (5_3_eco, 5_2_route) for
 # a run whose later stages did not converge; such a run names it in its record.
-FINAL_FROM ?= 5_5_eco
+FINAL_FROM ?= 5_4_eco
 export FINAL_FROM
 $(SFN_BUILD)/6_final.odb $(SFN_BUILD)/6_final.def $(SFN_BUILD)/6_final.v &: $(SFN_BUILD)/$(FINAL_FROM).odb $(SFN_BUILD)/inputs/final.sha
 	QT_QPA_PLATFORM=offscreen $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/6_final.log $(SFN_ROOT)/flow/final.tcl

@@ -431,5 +431,33 @@ SRAM TopMetal1 is the only upright layer, and its 1.64 um wires at 1.64 um spaci
   that the nets that kept their wires would not hold the tracks. It stalled higher, at 424 after eight passes, 378
   of them on TopMetal1 over the same 200 um of bank 3.
 
-All three were stopped. The electrical repair is what sends the extra nets across bank 3, so it can now be left out
-of a round (ECO_ELECTRICAL=0), and the crossing-net reroute was taken out again.
+All three were stopped. The electrical repair is what sends the extra nets across bank 3, so the next try left it out
+(ECO_ELECTRICAL=0, eco-5d), and the crossing-net reroute was taken out again.
+
+eco-5d
+------
+
+The third round again, without the electrical repair (``ECO_ELECTRICAL=0``) and without the crossing-net reroute.
+The setup repair on the new estimates, the clock pin buffers, the 24 diodes and the NWell keep-out stayed::
+
+    [INFO RSZ-0094] Found 59 endpoints with setup violations.
+    [INFO RSZ-0040] Inserted 6 buffers.
+    [INFO RSZ-0051] Resized 11 instances: 11 up, 0 up match, 0 down, 0 VT
+    repaired: slow setup 0.104 hold 0.101 ns
+    eco: 90338 cells kept in place, 285 nets changed
+
+The detailed route went 2255, 517, 535, 329, 323, 293, 245, 226, 219 and 217 over ten passes and was stopped. Of the
+293 violations of the fifth pass, 225 were on TopMetal1, and 213 lay between x 1500 and 1700 um and y 1200 and
+1400 um, over accumulator bank 3. They were now on accumulator read nets that the setup repair buffered
+(accumulator_read_data[140], [178] and [107]) and on the long nets that took a diode. eco-4 changed 88 nets and
+finished; with 285 the router stalls in the same place.
+
+Our reading is that TopMetal1 over that part of bank 3 is full. The bank mux and adders of the accumulator were
+placed below the lower bank row, not in the channel beside the read registers, so every read bit and every sum
+crosses bank 2 or bank 3 on TopMetal1, and the ECO cannot reroute more than a few of them. This needs a new
+placement, with the accumulator datapath held in the channel between the bank rows (and the NWell keep-out from the
+start), rather than another ECO round. eco-4 stays the routed database of record, and the flow is back to two ECO
+rounds. The round script keeps what the third round added (estimates for the changed nets, the clock pin buffers,
+the drivers' buffers, the diodes before the route and the keep-out); the switch for the electrical repair and the
+named-net reroute, which only the third round used, are gone again. Neither round has run with this script: a clean
+rebuild would be its first run.
