@@ -80,15 +80,6 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - mutants.rst
-   * - mutants-5
-     - mutants
-     -
-     -
-     -
-     -
-     -
-     -
-     - mutants.rst
    * - place-3
      - detailed placement, chains stitched
      - +0.136
@@ -376,4 +367,58 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      -
+     - signoff.rst
+   * - eco-5a
+     - third ECO round on eco-4, stopped in detailed routing
+     - -0.262 routed, +0.104 after repair (estimates for changed nets)
+     -
+     - +0.022 (fast)
+     -
+     - 274 after eight passes, 220 of 303 on TopMetal1 over accumulator bank 3
+     -
+     - routing.rst
+   * - eco-5b
+     - eco-5a with the TopMetal1 adjustment at 0.5, stopped
+     - as eco-5a
+     -
+     - as eco-5a
+     -
+     - 303 after six passes, the same counts as eco-5a
+     -
+     - routing.rst
+   * - eco-5c
+     - eco-5a with every net across a macro routed again (1518 nets), stopped
+     - as eco-5a
+     -
+     - as eco-5a
+     -
+     - 424 after eight passes, 378 of 438 on TopMetal1
+     -
+     - routing.rst
+   * - eco-5d
+     - third round without the electrical repair (285 nets), stopped
+     - -0.262 routed, +0.104 after repair
+     -
+     - +0.022 (fast)
+     -
+     - 217 after ten passes, 225 of 293 on TopMetal1
+     -
+     - routing.rst
+   * - mutants-5
+     - mutants after the stopped-clock core reset in the bench
+     -
+     -
+     -
+     -
+     - 27 of 30 caught, 20 of 20 in control logic
+     -
+     - mutants.rst
+   * - signoff-5
+     - full sign-off run on eco-4 with every miss listed (SIGNOFF OPEN)
+     - -0.262 (23 endpoints)
+     - -2.553
+     - +0.022 (met at every corner)
+     -
+     - as signoff-4
+     - 1,637,230 in cells (62% with macros)
      - signoff.rst
