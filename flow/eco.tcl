@@ -255,7 +255,7 @@ dict for {net driver} [electrical_violators] {
 puts "electrical: $drive_buffers drivers buffered, [dict size [electrical_violators]] nets still over a limit"
 
 # The setup margin covers the longer routes of the changed nets; the placement estimate of the nets that cross a
-# macro reads half their extracted capacitance.
+# macro can read a third of their extracted capacitance.
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02
 report_slack "repaired"
