@@ -81,3 +81,9 @@ max = 5
 [[goal]]
 figure = "bench_extract_cycles"
 max = 10
+
+# OUTLINE
+# Fixed at RTL freeze: die 2477.76 x 1772.82 um from 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 4393000
