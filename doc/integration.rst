@@ -263,7 +263,7 @@ that each reset reaches (specification, Resets).
      - three sg13g2_buf_8
      - 1.29 ns to the 132 hclk flops
 
-The block bounds each reset by 8.68 ns from its pin and checks no removal or hold on it, so the pin-to-flop figures
+The block bounds the path from each reset pin by 8.68 ns and checks no removal or hold on it, so the pin-to-flop figures
 above are 8.68 ns less the reported slack. hresetn reaches its bus-facing flops directly, and the slave takes an
 access in the first hclk cycle after the release. The chip must therefore time the release of hresetn against hclk at
 its own level, recovery and removal both, knowing that those flops see hclk 0.66 to 0.71 ns after the pin at the slow
@@ -276,8 +276,8 @@ Port budgets
 ------------
 
 Each budget is the delay outside the block, from the mean clock arrival, for inputs (set_input_delay) and outputs
-(set_output_delay). The minimum outside delay is 0 ns everywhere, so hold at the ports is met with no help from the
-chip. Inputs are driven by sg13g2_buf_2 in the SDC. The slack columns are the worst paths that start or end at the
+(set_output_delay). The minimum outside delay is 0 ns everywhere, so the block meets hold at its ports even when the
+chip's path adds no delay after the mean clock arrival. Inputs are driven by sg13g2_buf_2 in the SDC. The slack columns are the worst paths that start or end at the
 interface's ports in signoff-5's functional mode.
 
 .. list-table:: Port budgets and margins, signoff-5
@@ -412,7 +412,7 @@ Each crossing between clocks is bounded by one core period with clock latency ig
 The clocks are asynchronous, so hold has no meaning across them, while the bound keeps the skew between bits of a
 Gray pointer, or between held data and the toggle that qualifies it, below one core period. Every crossing goes into
 a two-stage flag synchroniser or a four-stage toggle or pointer synchroniser, or is data held stable while its
-qualifier crosses (signoff-5 crossings check, 4,066 crossings of listed schemes). The reset bound covers the
+qualifier crosses (signoff-5 crossings check, 4,066 crossings of listed schemes, checked for structure). The reset bound covers the
 asynchronous assertion and keeps the release inside one period, and the resets have no hold relation to any clock.
 
 .. list-table:: Exceptions and the endpoints they cover, signoff-5 (slow corner)
@@ -436,7 +436,7 @@ asynchronous assertion and keeps the release inside one period, and the resets h
    * - the same
      - hclk to core_clk
      - configuration, PSF and seed register words (953), tracker estimates and state (276), clock-gate enables of those
-       registers (74), response data (32), request toggle, fabric reset flag and report FIFO read pointer
+       registers and of the tracker (74), response data (32), request toggle, fabric reset flag and report FIFO read pointer
        synchronisers (8), control and status bits (7)
      - 1,350 + 1,350
      - 1,350 + 1,350
