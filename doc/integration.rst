@@ -277,8 +277,8 @@ Port budgets
 
 Each budget is the delay outside the block, from the mean clock arrival, for inputs (set_input_delay) and outputs
 (set_output_delay). The minimum outside delay is 0 ns everywhere, so the block meets hold at its ports even when the
-chip's path adds no delay after the mean clock arrival. Inputs are driven by sg13g2_buf_2 in the SDC. The slack columns are the worst paths that start or end at the
-interface's ports in signoff-5's functional mode.
+chip's path adds no delay after the mean clock arrival. Inputs are driven by sg13g2_buf_2 in the SDC. The slack columns
+are the worst paths that start or end at the interface's ports in signoff-5's functional mode.
 
 .. list-table:: Port budgets and margins, signoff-5
    :header-rows: 1
@@ -409,11 +409,11 @@ some mode. Ten are the bounds below, which are the same in both modes. The other
 the mode (test_mode and scan_en at 0 in function, at 1 in shift).
 
 Each crossing between clocks is bounded by one core period with clock latency ignored, and its hold check is removed.
-The clocks are asynchronous, so hold has no meaning across them, while the bound keeps the skew between bits of a
-Gray pointer, or between held data and the toggle that qualifies it, below one core period. Every crossing goes into
-a two-stage flag synchroniser or a four-stage toggle or pointer synchroniser, or is data held stable while its
-qualifier crosses (signoff-5 crossings check, 4,066 crossings of listed schemes, checked for structure). The reset bound covers the
-asynchronous assertion and keeps the release inside one period, and the resets have no hold relation to any clock.
+The clocks are asynchronous, so hold has no meaning across them, while the bound keeps the skew between bits of a Gray
+pointer, or between held data and the toggle that qualifies it, below one core period. Every crossing goes into a
+two-stage flag synchroniser or a four-stage toggle or pointer synchroniser, or is data held stable while its qualifier
+crosses (signoff-5 crossings check, 4,066 crossings of listed schemes, checked for structure). The reset bound covers
+the asynchronous assertion and keeps the release inside one period, and the resets have no hold relation to any clock.
 
 .. list-table:: Exceptions and the endpoints they cover, signoff-5 (slow corner)
    :header-rows: 1
@@ -436,8 +436,8 @@ asynchronous assertion and keeps the release inside one period, and the resets h
    * - the same
      - hclk to core_clk
      - configuration, PSF and seed register words (953), tracker estimates and state (276), clock-gate enables of those
-       registers and of the tracker (74), response data (32), request toggle, fabric reset flag and report FIFO read pointer
-       synchronisers (8), control and status bits (7)
+       registers and of the tracker (74), response data (32), request toggle, fabric reset flag and report FIFO read
+       pointer synchronisers (8), control and status bits (7)
      - 1,350 + 1,350
      - 1,350 + 1,350
    * - the same
