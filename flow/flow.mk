@@ -146,11 +146,24 @@ $(SFN_BUILD)/6_final.gds: $(SFN_BUILD)/6_final.def
 	  -r $(FLOW_HOME)/util/def2stream.py > $(SFN_BUILD)/6_gds.log 2>&1
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing models and parasitics for each corner, netlist and constraints.
+# For each corner the SPEF with the input slews, then the timing model, and last each mode's SDC with the abstract
+# and netlist, all from the routed database. handoff-views copies the abstract and the timing models over the
+# released ones in views/, which are committed; sign-off compares them with those that make handoff builds.
+HANDOFF := $(SFN_BUILD)/handoff
+RELEASED_VIEWS := sfn_echo.lef sfn_echo_slow.lib sfn_echo_fast.lib
+
 handoff: $(SFN_BUILD)/6_final.gds
-	HANDOFF_CORNER=slow $(OPENROAD) -log $(SFN_BUILD)/handoff_slow.log $(SFN_ROOT)/flow/handoff.tcl
-	HANDOFF_CORNER=fast $(OPENROAD) -log $(SFN_BUILD)/handoff_fast.log $(SFN_ROOT)/flow/handoff.tcl
-	cp $(SFN_BUILD)/6_final.gds $(SFN_BUILD)/handoff/sfn_echo.gds
+	@mkdir -p $(HANDOFF)
+	for step in slow_wires slow fast_wires fast func shift; do \
+	  HANDOFF_STEP=$$step $(OPENROAD) -log $(HANDOFF)/$$step.log $(SFN_ROOT)/flow/handoff.tcl || exit 1; \
+	done
+	cp $(SFN_BUILD)/6_final.odb $(HANDOFF)/sfn_echo.odb
+	cp $(SFN_BUILD)/6_final.gds $(HANDOFF)/sfn_echo.gds
+
+.PHONY: handoff-views
+handoff-views: handoff
+	@mkdir -p $(SFN_ROOT)/views
+	cp $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS)) $(SFN_ROOT)/views/
 
 # CHECKS
 ci-flow: $(SFN_BUILD)/3_2_stitch.odb
