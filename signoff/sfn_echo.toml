@@ -94,3 +94,14 @@ load_ff = 10
 module = "integration_control"
 text = ["default: begin"]
 reason = "state is reset to IDLE and only ever assigned one of the seven named codes, so the eighth code never occurs"
+
+# HAND-OFF VIEWS
+# The released abstract and timing models against those that make handoff writes from the routed database.
+[[rebuilt]]
+committed = "views/sfn_echo.lef"
+built = "build/sfn_echo/handoff/sfn_echo.lef"
+
+[[rebuilt]]
+committed = "views/sfn_echo_*.lib"
+built = "build/sfn_echo/handoff/sfn_echo_*.lib"
+
