@@ -33,6 +33,19 @@ clock-report:
 	  $(CHECK_TCL) -log $(CHECKS_WORK)/clock_fast.log $(SFN_ROOT)/checks/clock_report.tcl || status=1; \
 	exit $$status
 
+# The slow corner alone, which sign-off's faults run: the fast corner holds a listed miss. Without a SPEF named it
+# reads the one of make handoff if there is one, since the estimate from placement puts the residual banks' lead
+# over the band. A fault that changes the database removes that SPEF, which no longer fits it.
+HANDOFF_SPEF_SLOW = $(wildcard $(SFN_BUILD)/handoff/sfn_echo_slow.spef)
+
+.PHONY: clock-report-slow
+clock-report-slow:
+	@mkdir -p $(CHECKS_WORK)
+	rm -f $(CHECKS_WORK)/clock_report_slow.txt
+	CLOCK_DB=$(CLOCK_ODB) CLOCK_CORNER=slow CLOCK_SPEF=$(or $(CLOCK_SPEF_SLOW),$(HANDOFF_SPEF_SLOW)) \
+	  CLOCK_REPORT=$(CHECKS_WORK)/clock_report_slow.txt \
+	  $(CHECK_TCL) -log $(CHECKS_WORK)/clock_report_slow.log $(SFN_ROOT)/checks/clock_report.tcl
+
 # The report must fail on the database before the tree, and on a copy with one SRAM clock pin on a leaf net.
 clock-report-bad:
 	@mkdir -p $(BAD)

@@ -105,3 +105,106 @@ built = "build/sfn_echo/handoff/sfn_echo.lef"
 committed = "views/sfn_echo_*.lib"
 built = "build/sfn_echo/handoff/sfn_echo_*.lib"
 
+# OWN CHECKS
+# Each input that a -bad target spoils is planted in the copy in place of the real one, and the plain check must
+# fail on it with the line that names the spoiled item.
+[[fault]]
+name = "xprop_state_reset"
+build = "sed -i '/if (!hresetn) begin/,/end else begin/{/state <= READY;/d}' rtl/ahb_slave.sv"
+command = "make xprop"
+says = "ahb_hreadyout=x"
+
+[[fault]]
+name = "xprop_irq_enable_reset"
+build = "sed -i \"/if (!hresetn) begin/,/end else begin/{/irq_enable <= 2'b00;/d}\" rtl/ahb_slave.sv"
+command = "make xprop"
+says = "read of 0x004 returned"
+
+[[fault]]
+name = "withdrawn_unfiltered"
+build = "sed -i 's/ if shape not in WITHDRAWN//' scripts/memory_list.py"
+command = "make withdrawn-check"
+says = "FAIL withdrawn macro is not in the memory list"
+
+[[fault]]
+name = "floorplan_swapped_scan_inputs"
+build = "openroad -python -exit checks/faults.py swap-scan-inputs --input build/sfn_echo/6_final.odb --output build/sfn_echo/6_final.odb"
+command = "make floorplan-check-routed"
+says = "FAIL scan chain"
+needs = ["build/sfn_echo/6_final.odb", "build/sfn_echo/6_final.def", "build/sfn_echo/2_1_floorplan.odb"]
+release = true
+
+[[fault]]
+name = "floorplan_scan_controls"
+build = "openroad -python -exit checks/faults.py scan-controls --input build/sfn_echo/6_final.odb --output build/sfn_echo/6_final.odb --plan build/sfn_echo/scan_chains.json --plan-output build/sfn_echo/scan_chains.json"
+command = "make floorplan-check-routed"
+says = "FAIL scan enable"
+needs = ["build/sfn_echo/6_final.odb", "build/sfn_echo/6_final.def", "build/sfn_echo/2_1_floorplan.odb"]
+release = true
+
+[[fault]]
+name = "floorplan_lowered_bank"
+build = "openroad -python -exit checks/faults.py lowered-bank --input build/sfn_echo/6_final.odb --output build/sfn_echo/6_final.odb"
+command = "make floorplan-check-routed"
+says = "FAIL accumulator top row on the top edge"
+needs = ["build/sfn_echo/6_final.odb", "build/sfn_echo/6_final.def", "build/sfn_echo/2_1_floorplan.odb"]
+release = true
+
+# The clock report's faults run at the slow corner alone, since the fast corner holds a listed miss. A clean copy
+# is timed on the hand-off SPEF of make handoff; each fault removes it with the database that it no longer fits.
+[[fault]]
+name = "clock_report_unbuilt"
+build = "cp build/sfn_echo/3_3_detail.odb build/sfn_echo/6_final.odb && rm build/sfn_echo/handoff/sfn_echo_slow.spef"
+command = "make clock-report-slow"
+says = "FAIL core_clk tree"
+needs = ["build/sfn_echo/6_final.odb", "build/sfn_echo/3_3_detail.odb", "build/sfn_echo/handoff/sfn_echo_slow.spef"]
+release = true
+
+[[fault]]
+name = "clock_report_late_macro"
+build = "openroad -python -exit checks/faults.py late-macro-clock --input build/sfn_echo/6_final.odb --output build/sfn_echo/6_final.odb && rm build/sfn_echo/handoff/sfn_echo_slow.spef"
+command = "make clock-report-slow"
+says = "FAIL macro clock lead u_accumulator.g_bank\\[0\\].u_bank.u_macro"
+needs = ["build/sfn_echo/6_final.odb", "build/sfn_echo/handoff/sfn_echo_slow.spef"]
+release = true
+
+[[fault]]
+name = "targets_withdrawn_netlist"
+build = "sed -i '0,/ RM_IHPSG13_1P_512x64_c2_bm_bist /s// RM_IHPSG13_1P_2048x64_c2_bm_bist /' build/sfn_echo/6_final.v"
+command = "make targets-check"
+says = "FAIL withdrawn macro in the netlist"
+needs = ["build/sfn_echo/6_final.odb", "build/sfn_echo/6_final.v", "build/sfn_echo/6_final.gds", "build/sfn_echo/2_1_floorplan.odb"]
+release = true
+
+# targets-check reads the layout from the DEF here, which the fault spoils apart from the database.
+[[fault]]
+name = "targets_withdrawn_def"
+build = "sed -i '0,/ RM_IHPSG13_1P_512x64_c2_bm_bist /s// RM_IHPSG13_1P_2048x64_c2_bm_bist /' build/sfn_echo/6_final.def"
+command = "make targets-check FINAL_ODB=build/sfn_echo/6_final.def"
+says = "FAIL withdrawn macro in the layout"
+needs = ["build/sfn_echo/6_final.def", "build/sfn_echo/6_final.v", "build/sfn_echo/6_final.gds", "build/sfn_echo/2_1_floorplan.odb"]
+release = true
+
+[[fault]]
+name = "targets_withdrawn_gds"
+build = "openroad -python -exit checks/faults.py withdrawn-gds --output build/sfn_echo/6_final.gds"
+command = "make targets-check"
+says = "FAIL withdrawn macro in the GDS"
+needs = ["build/sfn_echo/6_final.odb", "build/sfn_echo/6_final.v", "build/sfn_echo/6_final.gds", "build/sfn_echo/2_1_floorplan.odb"]
+release = true
+
+[[fault]]
+name = "scan_sim_swapped_chains"
+build = "python3 tests/scan/scan_chains.py swap --netlist build/sfn_echo/6_final.v --chains build/sfn_echo/scan_chains.json --out build/sfn_echo/6_final.v --first 1 --second 2 --position 900"
+command = "make scan-sim"
+says = "SCAN FAIL chain 1: its last 64 bits are the pattern of chain 2"
+needs = ["build/sfn_echo/6_final.v"]
+release = true
+
+[[fault]]
+name = "wells_floating_nwell"
+build = "openroad -python -exit checks/faults.py floating-nwell --output build/sfn_echo/6_final.gds"
+command = "make wells-check"
+says = "FAIL wells rule NW.b1"
+needs = ["build/sfn_echo/6_final.gds"]
+release = true
