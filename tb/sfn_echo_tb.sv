@@ -2966,7 +2966,13 @@ module sfn_echo_tb;
     string test;
     string chosen;
     string names [$];
+    int unsigned seed;
     $timeformat(-9, 1, " ns", 12);
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = random_state ^ (seed * 32'h9E37_79B9);
+      if (random_state == 32'h0) random_state = 32'h2545_F491;
+      $display("NOTE: bench seed %0d", seed);
+    end
     if (!$value$plusargs("test=%s", test)) test = "workload";
     test_name = test;
     watchdog_ns = 2.0e6;
