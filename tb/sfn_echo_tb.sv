@@ -2279,7 +2279,8 @@ module sfn_echo_tb;
           begin
             bus_acquire();
             ahb_transfer(target, write[0], HSIZE_WORD, HTRANS_NONSEQ, ~pattern, 1'b0, data, error, aborted);
-            done_time = $realtime;
+            // the transfer ended at the edge before the drive delay
+            done_time = $realtime - DRIVE_DELAY;
             bus_release();
           end
           begin
