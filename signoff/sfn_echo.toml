@@ -94,3 +94,13 @@ load_ff = 10
 module = "integration_control"
 text = ["default: begin"]
 reason = "state is reset to IDLE and only ever assigned one of the seven named codes, so the eighth code never occurs"
+
+# SYNCHRONISER DELAY BENCH
+# The define lets every sync_bit take a change of its input one edge late at random, and the bench seed moves the
+# resets and with them the draws. Mutants simulate the RTL as Yosys reads it, without the define, so there these are
+# plain runs at other seeds.
+[[extra_bench]]
+top = "sfn_echo_tb"
+files = ["tb/sfn_echo_tb.sv"]
+defines = ["SYNC_BIT_RANDOM_DELAY"]
+plusargs = ["+test=resets +seed=1", "+test=resets +seed=2", "+test=resets +seed=3", "+test=reset_traffic +seed=1"]
