@@ -26,3 +26,149 @@ bench-2, after both fixes::
 
 The runs still take longer than the 40 s aim (59 to 69 s), because the design simulates at about 55,000 core cycles
 a second. The full-scale run uses the 24-symbol case, since the 120-symbol case alone takes about 45 s.
+
+Synchroniser delays
+-------------------
+
+A two-flop synchroniser whose input changes inside the first flop's setup and hold window can resolve to the old
+value and take the change one destination edge later. The RTL simulates every crossing at its nominal latency, so
+no run had seen the other outcome. With ``SYNC_BIT_RANDOM_DELAY`` defined, ``sync_bit`` draws at each change of its
+input whether the first stage keeps its old value for one more edge, and a delayed change is always taken at the
+next edge. Each instance has its own generator, started from a hash of its path and stepped on every edge.
+
+We draw per change rather than once per instance and run. The S1 race needs the reset flag late and the toggle on
+time at the same reset. Per change, every reset of a sweep draws afresh and about one in four gives that pair,
+whereas a draw per run gives it in one run of four and then at every reset. A per-run delay also shifts both edges
+of a received flag alike, so it never shortens the flag that blocks a toggle.
+
+The design check refuses system tasks in the RTL, and it listed ``$value$plusargs`` and ``$urandom`` in the first
+drafts of the model, so the model cannot read a seed. The bench takes ``+seed=N`` instead, which moves the offsets
+of the reset sweeps. The generators step on every edge, so the draws differ between seeds. Without ``+seed`` the
+bench runs as before. Seeding the generators from Verilator's random initial values was also tried and dropped,
+since those values start the whole design. With ``+verilator+rand+reset+2`` the unchanged RTL fails reset_traffic
+at 2 of 8 simulator seeds, because the tracker's delay and Doppler registers sit behind clock gates that are shut
+during reset. We take it that they keep their start values when the synchronised core reset starts low and so
+never falls. A scratch copy whose gates also open during reset, as ``gated_register`` does, passed all 8.
+
+Without the define, Yosys reads exactly the logic it read before. ``read_slang`` of the whole design, then
+``proc; flatten; opt_clean``, gives 17,320 cells (847 ``$aldff``) and the same ``write_verilog -noattr`` text with
+the old and the new ``sync_bit``. An ``equiv_make`` proof of the old module against the new one passes for two and
+four stages and both reset values, and fails on a copy whose first stage takes ``~d``.
+
+The runs are an ``[[extra_bench]]`` of the sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+   * - ``+test=resets +seed=1`` to ``+seed=3``
+     - core reset in each hclk cycle of a waited access and at its address phase, hresetn over an access with the
+       access in the first cycle after it, fe and core resets in each quarter fe_clk cycle of a pilot FIFO transfer,
+       resets at random during traffic, then all three together
+   * - ``+test=reset_traffic +seed=1``
+     - hresetn with records waiting in the report FIFO and in the middle of a symbol, fe_rst_n inside a symbol,
+       every record compared with the model
+
+Only the coverage check simulates them with the model. The bench check runs the plusargs of the design's JSON
+alone, and the mutants check simulates the RTL as Yosys reads it, without the define, so there they are plain runs
+at other seeds.
+
+sync-1
+~~~~~~
+
+sync-1 is ``signoff run --only coverage -j 3`` with the extra bench. The three passing runs took 3.3 to 5.7 s each.
+Seed 2 fails::
+
+    error run: run test=resets,seed=2 of sfn_echo_tb does not pass: BENCH FAIL, after:
+    ERROR    5557.7 ns: access ended OKAY 79.0 ns after core_rst_n asserted
+    ERROR   25677.7 ns: access ended OKAY 64.0 ns after core_rst_n asserted
+
+The interface specification lets an access that the core has already performed end with OKAY after core_rst_n
+asserts, within 3 hclk cycles of the reset. The design meets that only while the core reset flag takes its nominal
+two hclk edges to reach the slave. A flag taken one edge later lets the slave answer OKAY one cycle later. In the
+failing runs no other check failed and every read returned its true data, so only the time bound is missed, by up
+to one hclk cycle. A plain build with the slave's core reset flag synchroniser at three stages fails the same check
+at the default seed (62, 64 and 78 ns). We changed neither the RTL nor the bound, so the run stays in. The coverage
+check now ends in error, and it then reports no coverage figures. A scratch configuration without seed 2 gave the
+figures of the run before the change (coverage-3), 1530 of 1530 lines and 593 of 596 branches.
+
+A build of the same sources without coverage, outside sign-off, over ten bench seeds of the resets run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench seed
+     - Nominal synchronisers
+     - Delayed synchronisers
+   * - 1, 3, 5, 7
+     - pass
+     - pass
+   * - 2
+     - pass
+     - fail, OKAY at 64 and 79 ns
+   * - 4, 6, 8, 9, 10
+     - pass
+     - fail, OKAY at 62 to 71 ns
+
+The delayed runs that pass differ from the nominal ones in their counts (seed 1: 15 OKAY and 13 ERROR over the
+core reset sweep against 16 and 12, and 4 writes cancelled by hresetn against 3). reset_traffic, fifo_full and ahb
+passed at seeds 1 to 4 with delayed synchronisers.
+
+Seed 5 first failed with nominal synchronisers too, at 61.0 ns. The sweep took the end of an access 1 ns after the
+hclk edge that completed it, at the bench's drive delay, and that access ended exactly 3 hclk cycles after the
+reset. The sweep now takes the edge.
+
+Seen to fail
+~~~~~~~~~~~~
+
+A scratch copy of the RTL (not committed) synchronises the slave's acknowledge toggle in two stages, as many as
+the core reset flag, which is the S1 race. With nominal synchronisers both land on one edge and the flag wins, so
+all 11 runs of the bench pass, and so do the resets runs at seeds 1 to 3. With delayed synchronisers the resets run
+fails at the default seed and at seeds 1, 2 and 3, for example::
+
+    ERROR    1057.7 ns: read with the core reset 0 hclk cycles into it ended OKAY 74.0 ns after the reset with 00000000, not 29cdf49d
+    [30357.0 ns] %Error: ahb_slave.sv:186: Assertion failed in sfn_echo_tb.dut.u_ahb: 'assert' failed.
+
+The first is a read answered OKAY with data that was never read, and the second is the slave's own check that the
+toggles stay aligned. Neither was seen on the real design.
+
+Time
+~~~~
+
+All runs are at ``-j 3`` on the shared machine. Each pair ran back to back, on a clean copy of 848295b and then on
+the change, but the machine's load moved between 1 and 7 over them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (848295b)
+     - After
+   * - lock, design, bench
+     - 51.7 s (bench-3)
+     - 57.2 s (bench-4)
+   * - coverage
+     - 62.3 s (coverage-3)
+     - 98.0 s (sync-2, as sync-1)
+   * - mutants
+     - 780 s (mutants-6)
+     - 848 s (mutants-7)
+
+The bench check does not run an extra bench, so its time moved with the load alone (an earlier pair gave 78.6 s
+and 56.8 s). Coverage builds a second instrumented model beside the first and runs four more runs, about 17 s of
+simulation, which adds about 36 s. Mutants build a second bench against the mutated RTL and run the four runs on
+the unmutated design and on every mutant that no earlier run caught, about 70 s more. mutants-6 and mutants-7 both
+caught 27 of 30 and 20 of 20 with the survivors of mutants-5 (10, 21 and 26), and no mutant fell to the new runs.
+
+Not covered
+~~~~~~~~~~~
+
+- A change is never taken earlier than at its nominal edge, which is the earliest a zero-delay simulation allows.
+- The pilot FIFO's read pointer can change twice within one fe_clk cycle, and since each bit draws alone, the
+  model can show the write side a pointer that the crossing's maximum delay rules out. It is pessimistic there and
+  was not seen to fail.
+- Data held across a crossing (FIFO words, request address and data, response data) is not delayed, only the
+  ``sync_bit`` inputs.
+- The clock phases are the same in every run.
+- The model runs only in the coverage check. gatesim was not run, and the netlists have no model.
