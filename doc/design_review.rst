@@ -99,8 +99,10 @@ README's table of open items.
        acknowledge to 0, which now matches the request. If acknowledge crosses one hclk before the reset flag, the
        slave answers OKAY for a lost write. FIFO pointers cleared by a reset race the same way.
      - Toggles and FIFO pointers cross in four stages, the reset flags in two, and a received flag blocks them.
-     - Bench run resets with the core reset swept over every hclk cycle of a waited write, and the three clocks'
-       phases varied between runs
+     - Bench run resets with the core reset swept over every hclk cycle of a waited access, and the synchroniser
+       delay bench, which repeats resets at bench seeds 1 to 3 and reset_traffic at seed 1 with every sync_bit
+       taking a change one edge late at random (sync-1 in the bench record). Seed 2 ends an access OKAY 79 ns after
+       core_rst_n, past the interface's 3 hclk cycles
    * - S2
      - high
      - Slot numbers repeat every 10 ms, so time from slot and symbol alone puts four frames of a 25 Hz site at 0,
