@@ -208,3 +208,13 @@ command = "make wells-check"
 says = "FAIL wells rule NW.b1"
 needs = ["build/sfn_echo/6_final.gds"]
 release = true
+
+# SYNCHRONISER DELAY BENCH
+# The define lets every sync_bit take a change of its input one edge late at random, and the bench seed moves the
+# resets and with them the draws. Mutants simulate the RTL as Yosys reads it, without the define, so there these are
+# plain runs at other seeds.
+[[extra_bench]]
+top = "sfn_echo_tb"
+files = ["tb/sfn_echo_tb.sv"]
+defines = ["SYNC_BIT_RANDOM_DELAY"]
+plusargs = ["+test=resets +seed=1", "+test=resets +seed=2", "+test=resets +seed=3", "+test=reset_traffic +seed=1"]

@@ -2279,7 +2279,8 @@ module sfn_echo_tb;
           begin
             bus_acquire();
             ahb_transfer(target, write[0], HSIZE_WORD, HTRANS_NONSEQ, ~pattern, 1'b0, data, error, aborted);
-            done_time = $realtime;
+            // the transfer ended at the edge before the drive delay
+            done_time = $realtime - DRIVE_DELAY;
             bus_release();
           end
           begin
@@ -2966,7 +2967,13 @@ module sfn_echo_tb;
     string test;
     string chosen;
     string names [$];
+    int unsigned seed;
     $timeformat(-9, 1, " ns", 12);
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = random_state ^ (seed * 32'h9E37_79B9);
+      if (random_state == 32'h0) random_state = 32'h2545_F491;
+      $display("NOTE: bench seed %0d", seed);
+    end
     if (!$value$plusargs("test=%s", test)) test = "workload";
     test_name = test;
     watchdog_ns = 2.0e6;
