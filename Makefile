@@ -31,13 +31,14 @@ early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) -j $(NUM_CORES) --out build/ci/early
 
 # SIGN-OFF
-# Every stage to GDS, the full sign-off run and the project's own scripts. A failure of one does not stop the others,
-# and any failure fails the target.
+# Every stage to GDS, the hand-off views that sign-off compares with the released ones, the full sign-off run and
+# the project's own scripts. A failure of one does not stop the others, and any failure fails the target.
 OWN_CHECKS := xprop xprop-bad withdrawn-check floorplan-check floorplan-check-routed floorplan-check-routed-bad \
   clock-report clock-report-bad targets-check targets-check-bad scan-sim scan-sim-bad wells-check wells-check-bad
 
 signoff: $(SFN_BUILD)/6_final.gds
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/sfn_echo || status=1; \
 	$(MAKE) -k own-checks CLOCK_SPEF_SLOW=$(CURDIR)/build/signoff/sfn_echo/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(CURDIR)/build/signoff/sfn_echo/parasitics/fast_1p32V_m40C.spef || status=1; \

@@ -441,10 +441,11 @@ frozen figures stand in flow/outline.txt.
      - Place
      - Reason
    * - accumulator banks 0 to 3
-     - 2 x 2 on the north edge, 200 um from the west edge, banks 0 and 1 at the edge, pins facing across a 200 um
-       logic channel, 150 um between the columns
-     - the bank mux and adder sit in the channel; the column gap and both open ends of the channel carry its wires
-       to the rest of the block (a 130 um channel ending 60 um from the west edge overflowed in global routing)
+     - 2 x 2 on the north edge, 200 um from the west edge, banks 0 and 1 at the edge, pins facing across a logic
+       channel of about 180 um, 150 um between the columns
+     - the accumulator datapath is fenced into the channel; the column gap and both open ends of the channel carry
+       its wires to the rest of the block (a 130 um channel ending 60 um from the west edge overflowed in global
+       routing)
    * - residual banks 0 to 3
      - 2 x 2 in the south-east corner, flush with the east and south edges, pins facing across a 130 um channel,
        100 um between the columns
@@ -469,6 +470,22 @@ A bank row at the core's top or bottom edge stands off it by less than one track
 so that a Metal3 track runs through the middle of its pins, which are 0.26 um squares on Metal2 at the pin edge.
 All routing layers up to Metal5 have tracks on the cells' grid, 0.48 um across and 0.42 um up; the platform's
 default tracks miss the 0.48 um sites on Metal2 and Metal4.
+
+The accumulator datapath is held in the channel between the bank rows by an exclusive placement region, and no
+other cell may enter it. The datapath is found in the netlist backwards from the D pins of the write and copy
+registers: the read registers, the bank mux, the two adders, the rounding of the copy pass, and the write, copy,
+add_select and copy_round_shift registers, 3,814 cells and 52,360 um2 before scan. The derotator's result registers
+stay outside, beside the derotator, because its last stage has no time for the wire into the channel. The channel is
+sized from the datapath's area at a cell density of 0.2, plus 10 um of pin access along each bank row, which gives
+179.7 um. The low density leaves room for the wiring of the channel, since every bit slice crosses the 935 um
+between the two bank columns and every bank's DOUT, DIN and BIST pins are reached from it. Each read register drives
+only the bank mux and the rounding beside it, and a buffer beside it takes its BIST read-out toward the south edge.
+Each copy register stands beside its rounding logic and drives the wire to its residual bank in the next cycle.
+
+Rows are cut back from every SRAM by 2.10 um at the sides and 2.415 um at the top and bottom. The GDS that sign-off
+reads holds the SRAMs as black boxes whose NWell has no tap, so the kit's NWell spacing of 1.8 um for wells of
+different potential (NW.b1) applies between a macro and the cells beside it, and these distances clear it at any
+row orientation.
 
 Soft blockages keep placement out of the column gaps and out of the first 40 um of each channel mouth. Signals route
 on Metal2 to TopMetal1, with Metal1 for cell pins and rails. TopMetal2 is left to the chip. The grid has Metal1 rails

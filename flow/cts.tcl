@@ -51,8 +51,73 @@ foreach clock {core_clk fe_clk hclk} {
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 400
 
+# LEAVES ACROSS A MACRO
+# A leaf buffer must stand on the same side of every SRAM as its flops: across a bank, its wire detours round the
+# macro, and 26 clock pins of eco-4 came out over the slew limit that way. A leaf whose net crosses a macro moves to
+# the centre of its flops.
+proc crosses_macro {net macros} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isBlock] ||
+        [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]])} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    foreach box $macros {
+      lassign $box x1 y1 x2 y2
+      if {min($x, $driver_x) < $x2 && max($x, $driver_x) > $x1 && min($y, $driver_y) < $y2 && max($y, $driver_y) > $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set macros {}
+foreach memory [memory_instances [find_memories]] {
+  set box [$memory getBBox]
+  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set moved 0
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![crosses_macro $net $macros]} {
+    continue
+  }
+  set buffer [[$net getFirstOutput] getInst]
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  if {[string match sg13g2_buf_* [[$buffer getMaster] getName]] && $sinks} {
+    $buffer setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    incr moved
+  }
+  if {[crosses_macro $net $macros]} {
+    puts "clock leaves: [$net getName] still crosses a macro"
+    incr crossing
+  }
+}
+puts "clock leaves: $moved buffers moved to their sinks, $crossing nets still cross a macro"
+
 # LEGALIZATION
 estimate_parasitics -placement
+join_channel
 detailed_placement
 check_placement -verbose
 

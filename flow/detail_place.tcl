@@ -3,10 +3,33 @@ source $::env(SFN_ROOT)/flow/load.tcl
 read_db $build/3_2_stitch.odb
 read_constraints
 
+# COPY REGISTERS
+# The copy registers end the rounding logic, about 7 ns deep at the slow corner, and their only loads are the
+# residual banks' DIN pins in the south-east, a cycle of wire alone. Global placement drew them to the channel's east
+# end, up to 1360 um from their rounding logic, and that wire missed setup by 0.66 ns (cts-4). Each one stands beside
+# the gate that drives its D pin.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_accumulator\.copy_data\\\[} [$inst getName]] || ![is_register $inst]} {
+    continue
+  }
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  $inst setLocation {*}[[$driver getInst] getLocation]
+  incr moved
+}
+puts "copy registers: $moved moved beside their rounding logic"
+
 # DETAILED PLACEMENT
+join_channel
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+set keep_out [nwell_keep_out]
+set inside [llength [lmap inst [[ord::get_db_block] getInsts] {expr {[in_keep_out $inst $keep_out] && ![[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+if {$inside} {
+  error "detailed placement: $inside cells in the NWell keep-out"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -61,10 +61,7 @@ foreach inst [$block getInsts] {
 # which gave the new buffers of eco-3 and eco-4 no wire at all and left 0.26 ns of setup and 111 slew and capacitance
 # misses on the extracted wires. The extraction of eco-4 reads 1.12 to 1.23 times the placement estimate (median by
 # net size), so the estimate is scaled by 1.25.
-set wire_scale 1.25
-set scene [sta::cmd_scene]
-set_wire_rc -signal -resistance [expr {$wire_scale * [est::wire_signal_resistance $scene] * 1e-9}] \
-  -capacitance [expr {$wire_scale * [est::wire_signal_capacitance $scene] * 1e6}]
+scale_wire_rc 1.25
 
 # The parasitics are read after the fill is out, and again after any change made through the database, since the
 # resizer stops on nets that changed behind its back (EST-0104).
@@ -80,7 +77,6 @@ report_slack "routed"
 # MACRO CLOCK LEAD
 # Leads are measured against the register mean on the routed wires.
 set lead_low 0.70
-set lead_target 0.80
 set stage_delay 0.09
 proc pin_lead {pin} {
   set mean [mean_clock_arrival core_clk slow]
@@ -161,7 +157,7 @@ foreach group {accumulator residual pilot} {
   set lead [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
   set driver_pin [[$block findInst "macro_clock_${group}_driver"] findITerm A]
   set trimmed 0
-  set wanted [expr {int(round(($lead_target - $lead) / $stage_delay))}]
+  set wanted [expr {int(round(([dict get $macro_clock_lead $group] - $lead) / $stage_delay))}]
   while {$trimmed < $wanted} {
     set chain_net [$driver_pin getNet]
     if {![string match "macro_clock_${group}_delay_*" [$chain_net getName]]} {
@@ -295,60 +291,9 @@ foreach sink [dict keys $diode_pins] {
 puts "antenna diodes: $diodes sink pins from [file tail $previous_antennas]"
 
 # NWELL KEEP-OUT
-# Sign-off's layout check holds the SRAMs as black boxes whose NWell has no tap, so the kit's spacing of 1.8 um for
-# NWell of different potential applies between a macro and the rows beside it (NW.b1 beside accumulator banks 1 and 3
-# and below pilot bank 0, drc-2). Cells are kept at the distance that clears it at any potential: 2.10 um at the sides
-# and, at the bottom and top, 2.415 or 2.19 um where the NWell side of a row faces the macro (0.43 or 0.205 um where
-# its PWell side does).
-proc facing_row {block y below} {
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {($below && [$box yMax] <= $y && $y - [$box yMax] < [$box dy]) ||
-        (!$below && [$box yMin] >= $y && [$box yMin] - $y < [$box dy])} {
-      return $row
-    }
-  }
-  return "NULL"
-}
-set micron [$block getDbUnitsPerMicron]
-set keep_out {}
-foreach memory [memory_instances [find_memories]] {
-  set box [$memory getBBox]
-  set flipped [expr {[$memory getOrient] eq "MX"}]
-  set side [expr {round(2.10 * $micron)}]
-  lappend keep_out [list [expr {[$box xMin] - $side}] [$box yMin] [$box xMin] [$box yMax]]
-  lappend keep_out [list [$box xMax] [$box yMin] [expr {[$box xMax] + $side}] [$box yMax]]
-  foreach {edge below} [list [$box yMin] 1 [$box yMax] 0] {
-    set row [facing_row $block $edge $below]
-    if {$row eq "NULL"} {
-      continue
-    }
-    # R0 rows have their NWell at the top.
-    set nwell_faces [expr {([$row getOrient] eq "R0") == $below}]
-    set far_side [expr {$below != $flipped}]
-    set clearance [dict get {11 2.415 10 2.19 01 0.43 00 0.205} "$nwell_faces$far_side"]
-    puts "nwell keep-out: [$memory getName] [expr {$below ? "bottom" : "top"}] row [$row getOrient], $clearance um"
-    set clearance [expr {round($clearance * $micron)}]
-    if {$below} {
-      lappend keep_out [list [$box xMin] [expr {$edge - $clearance}] [$box xMax] $edge]
-    } else {
-      lappend keep_out [list [$box xMin] $edge [$box xMax] [expr {$edge + $clearance}]]
-    }
-  }
-}
-foreach zone $keep_out {
-  odb::dbBlockage_create $block {*}$zone
-}
-proc in_keep_out {inst zones} {
-  set box [$inst getBBox]
-  foreach zone $zones {
-    lassign $zone x1 y1 x2 y2
-    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-      return 1
-    }
-  }
-  return 0
-}
+# The floorplan's blockages keep the rows beside every SRAM free (flow/macros.tcl); a cell that the repair put there
+# is moved out.
+set keep_out [nwell_keep_out]
 
 # Cells that the repair left as they were stay in place; new and resized cells, and cells in the keep-out, are
 # legalized around them.
@@ -368,6 +313,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+join_channel
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

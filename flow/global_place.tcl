@@ -3,12 +3,139 @@ source $::env(SFN_ROOT)/flow/load.tcl
 read_db $build/2_4_grid.odb
 read_constraints
 
+# ACCUMULATOR FENCE
+set block [ord::get_db_block]
+set group [$block findGroup accumulator_datapath]
+set datapath [accumulator_datapath]
+foreach inst $datapath {
+  $group addInst $inst
+}
+puts "accumulator channel: [llength $datapath] cells, [format %.0f [cell_area $datapath]] um2 in the fence"
+
 # GLOBAL PLACEMENT
 # A first pass without pins lets the pins then follow their cells, within their edges.
 set density 0.60
 global_placement -skip_io -density $density
 source $::env(SFN_ROOT)/flow/pins.tcl
 global_placement -timing_driven -routability_driven -density $density
+
+# DATAPATH BUFFERS
+# Buffers that the timing-driven passes keep join no group, so they land outside the accumulator fence, up to 460 um
+# from their loads (place-5). Dropping them instead left the design 9 ns short before the tree (place-6). A cell
+# outside the group whose every neighbour is in it moves to the centre of its pins and joins; chains of such cells
+# join over several passes.
+proc datapath_neighbours {inst group} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} {
+        continue
+      }
+      if {[$neighbour getGroup] ne $group} {
+        return {}
+      }
+      lappend points [$other getAvgXY]
+    }
+    if {[llength [$net getBTerms]]} {
+      return {}
+    }
+  }
+  return $points
+}
+set pulled 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set points [datapath_neighbours $inst $group]
+    if {[llength $points] == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+    $group addInst $inst
+    incr joined
+  }
+  incr pulled $joined
+  if {$joined == 0} {
+    break
+  }
+}
+puts "accumulator channel: $pulled placement buffers moved into the fence"
+
+# BIST READ-OUT
+# Each accumulator read register feeds the datapath beside it and the BIST mux toward the south edge. A buffer beside
+# the register takes the BIST loads, so that the register drives only its short wires into the bank mux and the
+# rounding.
+estimate_parasitics -placement
+set micron [$block getDbUnitsPerMicron]
+set bist_buffers 0
+foreach inst $datapath {
+  if {![is_register $inst]} {
+    continue
+  }
+  set d_net [[$inst findITerm D] getNet]
+  set d_driver [expr {$d_net eq "NULL" ? "NULL" : [$d_net getFirstOutput]}]
+  if {$d_driver eq "NULL" || ![[[$d_driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set q_net [[$inst findITerm Q] getNet]
+  set loads {}
+  set load_iterms {}
+  foreach iterm [$q_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getGroup] ne $group} {
+      lappend loads [get_pins [$iterm getName]]
+      lappend load_iterms $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$q_net getName]] -load_pins $loads \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name bist_read_buffer_$bist_buffers -net_name bist_read_net_$bist_buffers
+  set buffer [[[[lindex $load_iterms 0] getNet] getFirstOutput] getInst]
+  if {$buffer eq $inst} {
+    error "bist read-out: no buffer inserted after [$inst getName]"
+  }
+  $group addInst $buffer
+  incr bist_buffers
+}
+set read_registers 0
+set far_loads 0
+foreach inst $datapath {
+  if {![is_register $inst]} {
+    continue
+  }
+  set d_net [[$inst findITerm D] getNet]
+  set d_driver [expr {$d_net eq "NULL" ? "NULL" : [$d_net getFirstOutput]}]
+  if {$d_driver eq "NULL" || ![[[$d_driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  incr read_registers
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getGroup] ne $group} {
+      incr far_loads
+    }
+  }
+}
+puts "bist read-out: $bist_buffers of $read_registers read registers buffered"
+if {$read_registers != 256 || $far_loads} {
+  error "bist read-out: $read_registers read registers, $far_loads loads outside the channel left on them"
+}
 
 # DESIGN REPAIR
 # Synthesis leaves one tie cell for each constant, loaded with every tied SRAM mask pin: each load gets its own.

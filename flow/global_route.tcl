@@ -64,6 +64,7 @@ report_slack "global route"
 # legalized and its moved nets routed again.
 proc reroute_moved {} {
   global_route -start_incremental
+  join_channel
   detailed_placement
   routed "incremental route" {global_route -end_incremental -allow_congestion}
   estimate_parasitics -global_routing
@@ -71,7 +72,7 @@ proc reroute_moved {} {
 repair_design -slew_margin 10 -cap_margin 10
 reroute_moved
 report_slack "design repaired"
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0.10 -repair_tns 100
 reroute_moved
 report_slack "setup repaired"
 repair_timing -hold -hold_margin 0.03

@@ -13,14 +13,12 @@ set micron [$block getDbUnitsPerMicron]
 # The SRAMs of each role hang on a branch of their own from the buffered clock pin: a tap beside the pin, a driver at
 # the centre of their clock pins and a buffer beside each pin, with repeaters on the long wires. A chain of buffers ahead of the driver then
 # sets the group's arrival to the register mean less the lead.
-set lead 0.80
 sta::worst_slack_cmd max
 set register_mean [mean_clock_arrival core_clk slow]
-set target [expr {$register_mean - $lead}]
 # The branches are fed from the clock pin's own net, beside the input buffer of the register tree: the accumulator
 # banks lie furthest from the pin, and their branch reached the target only without that buffer's delay (cts-2).
 set tap [[[$block findInst clock_input_buffer_core_clk] findITerm A] getNet]
-puts "macro clock: register mean [format %.3f $register_mean] ns at slow, macro target [format %.3f $target] ns"
+puts "macro clock: register mean [format %.3f $register_mean] ns at slow"
 
 set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -89,14 +87,17 @@ dict for {group banks} $groups {
     $clock_pin connect $branch
   }
 }
+# Repeaters go in every 1000 um: the repair reads its buffer's best spacing as 1471 um, and the accumulator branch,
+# with repeaters every 400 um, arrived 0.23 ns after its target (cts-3).
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 400
+repair_clock_nets -max_wire_length 1000
 
 # Delay chain ahead of each driver, sized from the arrival without it.
 set stage_delay 0.09
 dict for {group banks} $groups {
   lassign [dict get $centers $group] center_x center_y
   set driver_pin [[$block findInst "macro_clock_${group}_driver"] findITerm A]
+  set target [expr {$register_mean - [dict get $macro_clock_lead $group]}]
   set arrival [group_arrival $group]
   set stages [expr {max(0, int(round(($target - $arrival) / $stage_delay)))}]
   for {set stage 0} {1} {incr stage} {
@@ -116,6 +117,7 @@ dict for {group banks} $groups {
 }
 
 # LEGALIZATION
+join_channel
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -15,16 +15,26 @@ proc grid {microns} {
   return [expr {$units - $units % $step}]
 }
 
-# The accumulator's logic channel holds the read registers, the bank mux, the adders and the write registers of four
-# 64-bit banks, and the BIST buses of all four. At 130 um its wires spilled onto Metal5 over the banks and global
-# routing overflowed by 695 at the channel's mouths (route-6), so it is wider now.
-set acc_channel [grid 200]
-set channel [grid 130]
 # The gaps between bank columns carry the channels' wires to the logic below. At 40 um the accumulator gap and the
 # area under it overflowed in global routing (route-1), so the columns stand further apart.
 set acc_gap [grid 150]
 set bank_gap [grid 100]
 set acc_width [[[dict get $memories accumulator 0] getMaster] getWidth]
+
+# ACCUMULATOR CHANNEL
+# The channel between the two accumulator bank rows holds the accumulator datapath alone (read registers, bank mux,
+# adders, rounding, write and copy registers), fenced in at global placement. Its height follows from the datapath's
+# cell area before scan at a cell density of 0.2, plus a pin access strip of 10 um along each bank row. The low
+# density leaves the wiring room that the channel needs besides: each bit slice crosses between the two bank columns,
+# about 935 um apart, and every bank's DOUT, DIN and BIST pins are reached from the channel. The mouths at both ends
+# stay free of cells.
+set mouth [grid 40]
+set datapath_area [cell_area [accumulator_datapath]]
+set channel_density 0.2
+set fence_width [expr {double(2 * $acc_width + $acc_gap - 2 * $mouth) / $micron}]
+set acc_channel [grid [expr {$datapath_area / $channel_density / $fence_width + 2 * 10.0}]]
+puts "accumulator channel: datapath [format %.0f $datapath_area] um2, channel [expr {double($acc_channel) / $micron}] um"
+set channel [grid 130]
 set acc_height [[[dict get $memories accumulator 0] getMaster] getHeight]
 set bank_width [[[dict get $memories residual 0] getMaster] getWidth]
 set bank_height [[[dict get $memories residual 0] getMaster] getHeight]
@@ -112,7 +122,6 @@ foreach inst [memory_instances $memories] {
 # CHANNEL MOUTHS
 # Soft blockages keep global placement out of the gaps between neighbouring banks and out of the first 40 um of each
 # logic channel. Filled with cells, these mouths overflow in global routing.
-set mouth [grid 40]
 proc box {inst} {
   set box [$inst getBBox]
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -137,9 +146,24 @@ foreach {role upper lower} {accumulator {0 1} {2 3} residual {0 1} {2 3} pilot 0
   }
 }
 
-# ROWS
-# Row pieces under 14 um beside a macro are dropped: no tap or strap serves them.
-cut_rows -row_min_width 14
+# ROWS AND NWELL KEEP-OUT
+# Sign-off's layout check holds the SRAMs as black boxes whose NWell has no tap, so the kit's spacing of 1.8 um for
+# NWell of different potential applies between a macro and the rows beside it (NW.b1, drc-2). Rows are cut back
+# from every SRAM by the keep-out that clears it at any potential: 2.10 um at the sides, and at the top and bottom
+# the larger of 2.415 and 2.19 um, where a row's NWell faces the macro. A cut row holds no cell and no fill. Row
+# pieces under 14 um beside a macro are dropped as well, since no tap or strap serves them.
+cut_rows -halo_width_x 2.10 -halo_width_y 2.415 -row_min_width 14
+
+# ACCUMULATOR FENCE
+# An exclusive region over the channel between the keep-outs and the mouths; global placement fills its group.
+lassign [box [dict get $memories accumulator 2]] fence_x1 - - fence_y1
+lassign [box [dict get $memories accumulator 1]] - fence_y2 fence_x2
+set region [odb::dbRegion_create $block accumulator_channel]
+$region setRegionType EXCLUSIVE
+set fence_inset [grid 2.5]
+odb::dbBox_create $region [expr {$fence_x1 + $mouth}] [expr {$fence_y1 + $fence_inset}] [expr {$fence_x2 - $mouth}] \
+  [expr {$fence_y2 - $fence_inset}]
+odb::dbGroup_create $region accumulator_datapath
 
 # PINS
 source $::env(SFN_ROOT)/flow/pins.tcl

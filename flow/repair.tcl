@@ -6,6 +6,8 @@ read_constraints
 # The test controls stay free, so that shift paths get hold repair in the functional clocks.
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Repair works on wires scaled toward their extraction, so that the slack it leaves holds once routed.
+scale_wire_rc 1.2
 estimate_parasitics -placement
 
 proc report_slack {label} {
@@ -52,16 +54,27 @@ puts "reset trees: $upsized of [dict size $reset_buffers] buffers made sg13g2_bu
 estimate_parasitics -placement
 
 # SETUP AND HOLD
-# Both corners are repaired in one pass; the hold margin leaves room for extraction.
-repair_timing -setup -repair_tns 100
+# Both corners are repaired in one pass. The margins leave room for routing and extraction: routed eco-4 lost up to
+# 0.29 ns of setup against the repair's own estimate on the accumulator paths.
+repair_timing -setup -setup_margin 0.10 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 report_slack "after repair"
 
 # LEGALIZATION
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
+# Legalizing the repair's buffers cost 0.52 ns of setup (cts-4), so the repair runs again on the legal placement.
+proc legalize {} {
+  join_channel
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+legalize
 report_slack "legalized"
+
+repair_timing -setup -setup_margin 0.10 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+legalize
+report_slack "repaired again"
 report_design_area
 
 write_db $build/4_3_repair.odb

@@ -15,6 +15,16 @@ proc antenna_nets {report} {
 # grid was connected, so its supply pins join VDD and VSS here.
 proc place_fill {} {
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  # Fill that lands in the NWell keep-out beside an SRAM is taken out again.
+  set keep_out [nwell_keep_out]
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]] && [in_keep_out $inst $keep_out]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "fill: $removed fill cells removed from the NWell keep-out"
   global_connect
   check_placement -verbose
 }

@@ -70,3 +70,80 @@ core_clk in the middle of the south edge), with the scan chains stitched by loca
 Placed area is 2,536,866 um2 (58%). After the tree, the macro branches, the reset trees of sg13g2_buf_8 and repair at
 both corners it is 2,706,986 um2 (62%), with slow setup at -0.004 ns and hold at +0.031 ns (slow) and +0.030 ns
 (fast) on placement parasitics.
+
+Accumulator fence (place-4 to place-9, cts-3 to cts-5)
+-------------------------------------------------------
+
+The routed layouts up to eco-4 placed the rounding logic and the copy registers, and much of the bank mux, south of
+the lower accumulator bank row, so their wires crossed bank 3 on TopMetal1, which the third ECO round could not
+route. From place-4 on, the accumulator datapath is held in the channel between the bank rows by an exclusive
+region. Its cells are found backwards from the D pins of write_data and copy_data (flow/load.tcl): 3,814 cells of
+52,360 um2 before scan, with the 256 read registers and the add_select and copy_round_shift registers. The channel
+is sized from that area at a cell density of 0.2 plus 10 um of pin access along each bank row, 179.7 um against the
+200 um at freeze. All runs are on the frozen netlist, with 8 threads, in a build folder of their own.
+
+- place-4 stopped at the start of global placement::
+
+      [INFO GPL-0015] Region area:                299765.784 um^2
+      [INFO GPL-0017] Fixed instances area:       237713.616 um^2
+      [ERROR GPL-0301] Utilization 111.890 % exceeds 100%.
+
+  The placer counts every placement blockage of the core against a region's free area, and the NWell keep-out
+  beside the ten SRAMs had been drawn as blockages. The keep-out is now a cut of the rows (cut_rows with halos of
+  2.10 um and 2.415 um), and the region reads 61.6%.
+- place-5 placed, but the timing-driven passes keep their buffers outside every group, so 41 cells failed
+  legalization and a buf_8 on an adder carry stood at x = 132 um, 460 um west of its loads. Before any timing
+  repair the worst path was -0.993 ns (43 endpoints, write_data[62]).
+- place-6 dropped the kept buffers (-keep_resize_below_overflow 0): -9.069 ns over 2,164 endpoints, on under-sized
+  nets of the derotator and the BIST block control. The kept buffers stay, and a cell outside the group whose
+  every neighbour is inside moves into the fence and joins (149 and 120 cells in the next runs).
+- place-7 gave -1.369 ns before repair. cts-3 on it: the accumulator macro clock branch arrived 1.510 ns against its
+  target of 1.28 ns, and after repair and legalization the derotator's result registers bound at -2.031 ns. They had
+  joined the fence, so the wire into the channel fell in the derotator's last stage, which is 8.6 ns of logic.
+- place-8 keeps the derotator's registers outside the fence and puts the macro clock repeaters 1000 um apart. cts-4:
+  the accumulator branch arrives at 1.280 ns, on target, and the repair reached -0.134 ns, but legalization took it
+  to -0.658 ns. The worst path ran from the rounding logic to copy_data, whose registers global placement had drawn
+  to the channel's east end toward the residual banks, up to 1,360 um away.
+- place-9 moves each copy register beside the gate that drives its D pin before legalization. cts-5::
+
+      after repair: slow setup -0.143 hold 0.031 ns
+      legalized: slow setup -0.540 hold 0.032 ns
+      repaired again: slow setup -0.340 hold 0.032 ns
+      clock leaves: 2 buffers moved to their sinks, 2 nets still cross a macro
+      macro clock: slow register mean 2.266 ns, lead 0.831 to 0.920 ns
+      macro clock: fast register mean 1.128 ns, lead 0.263 to 0.436 ns
+
+  The worst path is now inside the derotator's last stage, where the setup repair strung up to 30 sg13g2_buf_1
+  rebuffer cells in a row (169 in the design).
+
+.. list-table:: Slow corner core_clk setup before and after the fence (ns, placement parasitics, wires x 1.2 from cts-4)
+   :header-rows: 1
+
+   * - Run
+     - Detailed placement
+     - After the tree and repair
+     - Worst endpoint after repair
+   * - place-3, cts-2 (no fence)
+     - +0.136
+     - -0.004
+     - not recorded
+   * - place-7, cts-3
+     - -1.369
+     - -2.031
+     - derotator result
+   * - place-8, cts-4
+     - -1.558
+     - -0.658
+     - copy_data
+   * - place-9, cts-5
+     - -1.229
+     - -0.340
+     - derotator result
+
+The wires from cts-4 on are estimated at 1.2 times the placement estimate, so these figures are not comparable with
+place-3's one for one.
+
+cts-6 took the 153 rebuffer cells out after the first legalization and repaired again by sizing and pin swaps
+alone. Setup fell to -1.214 ns, so the chains served the repair and stay. The derotator's last stage is its 28-bit
+ripple-carry add, about 8 ns of the cycle at the slow corner. The fix is in the RTL (a parallel-prefix adder in
+``dot_product``, with the same registers), and place-9 and route-12 are the last runs on the netlist before it.
