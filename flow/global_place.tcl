@@ -12,6 +12,21 @@ foreach inst $datapath {
 }
 puts "accumulator channel: [llength $datapath] cells, [format %.0f [cell_area $datapath]] um2 in the fence"
 
+# The read registers are taken before placement, since its timing-driven passes may buffer a DOUT net.
+set read_registers {}
+foreach inst $datapath {
+  if {![is_register $inst]} {
+    continue
+  }
+  set d_driver [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$d_driver ne "NULL" && [[[$d_driver getInst] getMaster] isBlock]} {
+    lappend read_registers $inst
+  }
+}
+if {[llength $read_registers] != 256} {
+  error "bist read-out: [llength $read_registers] read registers, expected 256"
+}
+
 # GLOBAL PLACEMENT
 # A first pass without pins lets the pins then follow their cells, within their edges.
 set density 0.60
@@ -82,15 +97,7 @@ puts "accumulator channel: $pulled placement buffers moved into the fence"
 estimate_parasitics -placement
 set micron [$block getDbUnitsPerMicron]
 set bist_buffers 0
-foreach inst $datapath {
-  if {![is_register $inst]} {
-    continue
-  }
-  set d_net [[$inst findITerm D] getNet]
-  set d_driver [expr {$d_net eq "NULL" ? "NULL" : [$d_net getFirstOutput]}]
-  if {$d_driver eq "NULL" || ![[[$d_driver getInst] getMaster] isBlock]} {
-    continue
-  }
+foreach inst $read_registers {
   set q_net [[$inst findITerm Q] getNet]
   set loads {}
   set load_iterms {}
@@ -114,27 +121,17 @@ foreach inst $datapath {
   $group addInst $buffer
   incr bist_buffers
 }
-set read_registers 0
 set far_loads 0
-foreach inst $datapath {
-  if {![is_register $inst]} {
-    continue
-  }
-  set d_net [[$inst findITerm D] getNet]
-  set d_driver [expr {$d_net eq "NULL" ? "NULL" : [$d_net getFirstOutput]}]
-  if {$d_driver eq "NULL" || ![[[$d_driver getInst] getMaster] isBlock]} {
-    continue
-  }
-  incr read_registers
+foreach inst $read_registers {
   foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getGroup] ne $group} {
       incr far_loads
     }
   }
 }
-puts "bist read-out: $bist_buffers of $read_registers read registers buffered"
-if {$read_registers != 256 || $far_loads} {
-  error "bist read-out: $read_registers read registers, $far_loads loads outside the channel left on them"
+puts "bist read-out: $bist_buffers of 256 read registers buffered"
+if {$far_loads} {
+  error "bist read-out: $far_loads loads outside the channel left on the read registers"
 }
 
 # DESIGN REPAIR
