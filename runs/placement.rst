@@ -144,6 +144,10 @@ The wires from cts-4 on are estimated at 1.2 times the placement estimate, so th
 place-3's one for one.
 
 cts-6 took the 153 rebuffer cells out after the first legalization and repaired again by sizing and pin swaps
-alone. Setup fell to -1.214 ns, so the chains served the repair and stay. The derotator's last stage is its 28-bit
-ripple-carry add, about 8 ns of the cycle at the slow corner. The fix is in the RTL (a parallel-prefix adder in
-``dot_product``, with the same registers), and place-9 and route-12 are the last runs on the netlist before it.
+alone. Setup fell to -1.214 ns, so the chains stay. The worst path runs from the derotator's ``stage_rows`` through
+its last carry-save levels and 37-bit prefix adder (``product_sum``) to its result registers, about 2.5 ns of logic,
+and through two chains of 8 and over 20 rebuffer cells, about 3 ns. Why the repair builds those chains on a path that
+binds is not yet found. A change of ``dot_product``'s final add to the prefix adder was tried on the mistaken reading
+that this path ran through it; the correlator lanes use ``dot_product`` and the derotator does not. Its bench run passed with the
+same figures, and its synthesis and placement run was stopped once the mistake was seen. The change was taken back,
+and the RTL stays frozen.

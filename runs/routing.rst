@@ -461,3 +461,54 @@ rounds. The round script keeps what the third round added (estimates for the cha
 the drivers' buffers, the diodes before the route and the keep-out); the switch for the electrical repair and the
 named-net reroute, which only the third round used, are gone again. Neither round has run with this script: a clean
 rebuild would be its first run.
+
+route-12 and route-13: the fenced floorplan
+-------------------------------------------
+
+route-12 is the global route of place-9 and cts-5, with the accumulator datapath fenced into its channel, and
+route-13 its detailed route, run by hand with the stage scripts of commit 02c58c4 (10 threads). Global routing had no
+overflow, as route-10 had on the floorplan before::
+
+    Total          3222922        929532           28.84%             0 /  0 /  0
+    global route: slow setup -0.657 hold -0.458 ns
+    setup repaired: slow setup -0.569 hold -0.458 ns
+    hold repaired: slow setup -0.569 hold 0.060 ns
+    global route final: fast setup 2.924 hold -0.036 ns
+
+Setup is not met at global route, so detailed routing started against the flow's rule, to learn whether the new
+floorplan routes and what sign-off reads on it. The worst path is in the derotator's last stage (runs/placement.rst,
+cts-5 and cts-6)::
+
+    0th optimization iteration  36048      1st  10194      2nd  8369      3rd  61      6th stubborn tiles  0
+    antennas: 69 nets over the ratio after routing round 1
+    antennas: 5 nets over the ratio after routing round 2
+    antennas: 0 nets over the ratio at the end of the stage
+
+It took 77 minutes with both antenna rounds, ended with no routing violation and no net over the antenna ratio,
+and its fill left no cell in the NWell keep-out (``fill: 0 fill cells removed from the NWell keep-out``). The ECO
+rounds were not run on it in this pass; sign-off read the route directly (signoff-6).
+
+.. list-table:: Routing by floorplan
+   :header-rows: 1
+
+   * - Figure
+     - route-10, route-11 (before the fence)
+     - route-12, route-13 (fence)
+   * - Global route overflow
+     - 0
+     - 0
+   * - Slow setup at global route after repair (ns)
+     - -0.010
+     - -0.569
+   * - Fast hold at global route after repair (ns)
+     - -0.039
+     - -0.036
+   * - First detailed pass violations
+     - 34,724
+     - 36,048
+   * - Violations at the end
+     - 0
+     - 0
+   * - Antenna nets at the end
+     - 0
+     - 0

@@ -422,3 +422,84 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - as signoff-4
      - 1,637,230 in cells (62% with macros)
      - signoff.rst
+   * - place-4
+     - global placement with the accumulator fence (stopped: GPL-0301, blockages counted against the region)
+     -
+     -
+     -
+     -
+     -
+     -
+     - placement.rst
+   * - place-5
+     - detailed placement, fence, kept timing-driven buffers outside it (41 cells not legalized)
+     - -0.993 (43 endpoints, no timing repair yet)
+     -
+     - not read
+     - not routed
+     - not routed
+     -
+     - placement.rst
+   * - place-6
+     - detailed placement, timing-driven buffers dropped
+     - -9.069 (2,164 endpoints)
+     - -5,590
+     - not read
+     - not routed
+     - not routed
+     -
+     - placement.rst
+   * - place-7, cts-3
+     - repair after the tree, derotator results in the fence
+     - -2.031 after legalization
+     -
+     -
+     - not routed
+     - not routed
+     -
+     - placement.rst
+   * - place-8, cts-4
+     - repair after the tree, derotator results outside, macro clock repeaters 1000 um apart
+     - -0.658 after legalization
+     -
+     - +0.030
+     - not routed
+     - not routed
+     -
+     - placement.rst
+   * - place-9, cts-5
+     - repair after the tree, copy registers beside their rounding, repair again after legalization
+     - -0.340
+     -
+     - +0.030
+     - not routed
+     - not routed
+     - 2,742,200 (63%)
+     - placement.rst
+   * - cts-6
+     - as cts-5 with the rebuffer chains taken out
+     - -1.214
+     -
+     - +0.030
+     - not routed
+     - not routed
+     -
+     - placement.rst
+   * - route-12
+     - global route of cts-5 with repair
+     - -0.569
+     -
+     - -0.036 (fast)
+     - 0
+     - not routed
+     - 2,750,866 (63%)
+     - routing.rst
+   * - route-13
+     - detailed route of route-12 with two antenna rounds
+     - not read
+     -
+     - not read
+     - 0
+     - 0, 0 antenna nets
+     -
+     - routing.rst
