@@ -71,6 +71,34 @@ proc legalize {} {
 legalize
 report_slack "legalized"
 
+# REBUFFER CHAINS
+# The setup repair strings rebuffer cells in rows of up to 30 sg13g2_buf_1 on paths that then bind (the derotator's
+# last stage in cts-5). Taking out the cells that sit in such a row, 91 of 169, and repairing again read -0.179 ns
+# where cts-5 read -0.340 (cts-7, before legalization); taking out all of them lost 0.87 ns (cts-6).
+proc is_rebuffer {inst} {
+  return [string match rebuffer* [$inst getName]]
+}
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_rebuffer $inst]} {
+    continue
+  }
+  set before [[[$inst findITerm A] getNet] getFirstOutput]
+  set in_row [expr {$before ne "NULL" && [is_rebuffer [$before getInst]]}]
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal] && [is_rebuffer [$load getInst]]} {
+      set in_row 1
+    }
+  }
+  if {$in_row} {
+    lappend chained [$inst getName]
+  }
+}
+puts "rebuffer chains: [llength $chained] cells taken out"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin 0.10 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 legalize
