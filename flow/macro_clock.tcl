@@ -83,7 +83,11 @@ dict for {group banks} $groups {
     set clock_pin [$inst findITerm A_CLK]
     lassign [$clock_pin getAvgXY] found x y
     set branch [new_clock_net "macro_clock_${group}_$bank"]
-    new_buffer $leaf_master "macro_clock_${group}_leaf_$bank" $x [expr {$y - 10 * $micron}] $trunk $branch
+    # The leaf stands 10 um outside the pin edge: below an R0 bank, above an MX one. Placed below on every bank, the
+    # leaves of the MX banks fell inside their macro and were legalized away, and the accumulator leads spread from
+    # 0.693 to 1.030 ns on the routed wires (clock-6).
+    set outside [expr {[$inst getOrient] eq "MX" ? 10 : -10}]
+    new_buffer $leaf_master "macro_clock_${group}_leaf_$bank" $x [expr {$y + $outside * $micron}] $trunk $branch
     $clock_pin connect $branch
   }
 }
