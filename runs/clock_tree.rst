@@ -176,3 +176,40 @@ Every bank is now within the slow band. The residual stage that was taken out wa
 corner, not the 0.09 ns that the ECO assumes, so the residual banks went from the bottom of the band to its top, and
 at the fast corner they are 13 ps over the 0.4 ns that the check allows. The review asks for about 0.3 ns there.
 The ECO's stage delay should be measured rather than assumed; until then this stays a miss of the check.
+
+clock-6
+-------
+
+``make clock-report`` on route-13, the fenced floorplan's detailed route without ECO, with signoff-6's SPEF::
+
+    (slow) core_clk arrivals: insertion 2.005 / 2.200 / 2.788 ns (min / mean / max, 11065 registers), skew 0.783 ns
+    (slow) macro clock lead: 0.693 to 1.073 ns over 10 SRAMs, band 0.7 to 0.9 ns at the slow corner
+    (fast) core_clk arrivals: insertion 0.875 / 0.962 / 1.303 ns, skew 0.428 ns
+    (fast) macro clock lead: 0.280 to 0.471 ns over 10 SRAMs, band 0.2 to 0.4 ns at the fast corner
+
+The residual banks, set to a lead of 0.74 ns in place of 0.80, are now inside both bands (0.810 to 0.812 ns slow,
+0.370 to 0.371 ns fast). The accumulator branch reached its target once its repeaters stood 1000 um apart (cts-4),
+but on the routed wires its banks spread from 0.693 ns (bank 3) to 1.030 ns (bank 0). The branch's leaves were
+placed 10 um below each clock pin, which for the MX banks 2 and 3, whose pins are on their top edge, is inside the
+macro: they were legalized at y 1190 and 1198 um, below the banks and about 200 um from their pins. The flow now
+puts each leaf outside its bank's pin edge (commit 9274262, not yet run). The pilot banks lead by 1.07 ns and no ECO
+round ran to trim them. Register skew at the slow corner is 0.783 ns against 0.68 ns on the first routed layout.
+
+.. list-table:: Macro clock lead, slow corner (ns), routed wires
+   :header-rows: 1
+
+   * - Banks
+     - clock-5 (eco-4)
+     - clock-6 (route-13)
+   * - accumulator 0 and 1
+     - 0.765 to 0.886
+     - 1.016 and 1.030
+   * - accumulator 2 and 3
+     - 0.765 to 0.886
+     - 0.705 and 0.693
+   * - residual 0 to 3
+     - about 0.80 (0.411 to 0.413 fast)
+     - 0.810 to 0.812 (0.370 to 0.371 fast)
+   * - pilot 0 and 1
+     - 0.765 to 0.886
+     - 1.072 and 1.073

@@ -151,3 +151,7 @@ binds is not yet found. A change of ``dot_product``'s final add to the prefix ad
 that this path ran through it; the correlator lanes use ``dot_product`` and the derotator does not. Its bench run passed with the
 same figures, and its synthesis and placement run was stopped once the mistake was seen. The change was taken back,
 and the RTL stays frozen.
+
+cts-7 was a probe on cts-5's database, not a stage: it took out the 91 rebuffer cells that sit in a row of them
+(of 169), and a setup repair then read -0.179 ns where cts-5 read -0.340 ns, before legalization, with 92 rebuffer
+cells after it. The repair stage now does this before its second pass (commit b8f07c8, not yet run as a stage).

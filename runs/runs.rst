@@ -503,3 +503,30 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 0, 0 antenna nets
      -
      - routing.rst
+   * - cts-7
+     - probe on cts-5: rebuffer cells in rows taken out, then repair (no database written)
+     - -0.179 before legalization
+     -
+     - +0.032
+     - not routed
+     - not routed
+     -
+     - placement.rst
+   * - signoff-6
+     - full sign-off run on route-13 (SIGNOFF FAIL on three stale pending rows and unbuilt hand-off views)
+     - -1.286 (52 endpoints)
+     - -14.3
+     - -0.017 (fast, 2 endpoints)
+     -
+     - 0 routing, 0 DRC, 0 antenna nets
+     - 1,672,810 in cells
+     - signoff.rst
+   * - clock-6
+     - clock report on route-13 with signoff-6's parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst

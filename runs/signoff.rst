@@ -318,3 +318,80 @@ Every miss is now a listed row, so the verdict is OPEN rather than FAIL. The fig
 digit (setup -0.26156 ns, hold +0.022286 ns, 19 antenna nets, 53 NW.b1 and one TM1.b marker, 26 clock pins at
 283 ps), and runs/signoff.csv did not change. The run took 75 minutes on four cores. The gate-level runs of the bench
 passed with the new stopped-clock reset on the netlists.
+
+signoff-6
+---------
+
+``signoff run signoff/sfn_echo.toml -j 11 --record`` on route-13, the detailed route of the fenced floorplan with no
+ECO round (final views written with ``FINAL_FROM=5_2_route``), from a second checkout of commit 02c58c4 with the
+layout files copied in. It took 34 minutes. The tool's lines::
+
+    PASS  design, size, structure, bench (16 of 16), crossings, equiv, placement, grid, parasitics, corners,
+          exceptions, constrained, sdc, macros, gatesim (22 of 22), power, mutants, rtl, ir, lvs, goals, faults
+    ERROR rebuilt      0 of 1 items passed: there is no file build/sfn_echo/handoff/sfn_echo.lef
+    FAIL  antenna      1 of 2 items passed: nothing fails under the pending row sfn_echo:antenna: remove the row
+    FAIL  routing      6 of 7 items passed: nothing fails under the pending row sfn_echo:routing: remove the row
+    FAIL  drc          3 of 4 items passed: nothing fails under the pending row sfn_echo:drc: remove the row
+    OPEN  coverage     1 of 2 items passed (the synchroniser delay run at seed 2, sync-1)
+    OPEN  electrical   7 of 19 items passed
+    OPEN  slack        36 of 39 items passed
+    OPEN  clocks       20 of 22 items passed
+    SIGNOFF FAIL sfn_echo (not signed off): 22 passed; failed: routing, antenna, drc, rebuilt;
+          open: coverage, slack, clocks, electrical
+
+The fence and the cut rows cleared three classes at once: the sign-off deck finds no NW.b1 and no TM1.b marker,
+the router's own check and sign-off's find no routing violation, and no net is over the antenna ratio. The FAIL
+verdict comes from those three pending rows, under which nothing failed any more (now removed), and from the hand-off
+views, which the run did not build. Setup is worse than on eco-4: the copy path from the read registers through the
+rounding to copy_data misses by 1.286 ns, where global routing had read -0.569 ns.
+
+    fail setup/func/slow_1p08V_125C: -1.2857 ns (at least 0), u_accumulator.bist_read_data[163]$_DFF_PN0_/Q to
+      u_accumulator.copy_data[95]$_DFF_PN0_/D; 52 of 25287 endpoints miss, by 14.3 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.016809 ns (at least 0), u_bist.macro_data[0]$_DFF_PN0_/Q to
+      u_extractor.g_bank[2].u_bank.u_macro/A_BIST_DIN[0]; 2 of 24303 endpoints miss
+    fail slew/typ_1p20V_25C: 164.14 ps (at most 150), u_pilot_fifo.storage[444]$_DFFE_PN0P_/CLK; 1 of 11800 pins over
+
+On the worst path the read register drives 296 fF (1.58 ns), and the last rounding gate, a sg13g2_a221oi_1, drives
+171 fF (2.62 ns) to a placement buffer that stayed at the copy register's old place when place-9 moved the register.
+The flow now moves such buffers with the register (commit b8f07c8); that has not been run as a stage yet.
+
+The project's own checks ran on the same layout from the same checkout (``make -k`` with each target named):
+floorplan-check-routed 35 passed, targets-check 9 passed (no 2048x64 in netlist, DEF or GDS, placed utilization
+0.6315), and each -bad target failed as it must. clock-report read the macro clock lead at 0.693 to 1.073 ns slow and
+0.280 to 0.471 ns fast (clock-6, runs/clock_tree.rst). A first ``make -k own-checks`` in that checkout began to rebuild
+synthesis, because the placed-design check depends on the flow's stages and the copied layout has no stage stamps;
+it was stopped by its process group before it wrote anything that the sign-off run read.
+
+.. list-table:: Sign-off by violation class, before and after the fence
+   :header-rows: 1
+
+   * - Class
+     - signoff-5 (eco-4, two ECO rounds)
+     - signoff-6 (route-13, no ECO)
+   * - Setup WNS, slow (ns)
+     - -0.262, 23 endpoints
+     - -1.286, 52 endpoints
+   * - Hold WNS (ns)
+     - +0.022
+     - -0.017 at the fast corner, 2 endpoints
+   * - Slew, slow corner (pins over)
+     - 47
+     - 153
+   * - Capacitance, slow corner (pins over)
+     - 64
+     - 61
+   * - Register clock pins over 150 ps (typical)
+     - 26, worst 283 ps
+     - 1, 164 ps
+   * - Antenna nets
+     - 19
+     - 0
+   * - Routing violations
+     - 1 (TopMetal1 spacing)
+     - 0
+   * - DRC markers
+     - 53 NW.b1, 1 TM1.b
+     - 0
+   * - LVS, IR drop, grid
+     - pass
+     - pass
