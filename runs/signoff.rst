@@ -357,7 +357,8 @@ The flow now moves such buffers with the register (commit b8f07c8); that has not
 
 The project's own checks ran on the same layout from the same checkout (``make -k`` with each target named):
 floorplan-check-routed 35 passed, targets-check 9 passed (no 2048x64 in netlist, DEF or GDS, placed utilization
-0.6315), and each -bad target failed as it must. clock-report read the macro clock lead at 0.693 to 1.073 ns slow and
+0.6315), wells-check found no marker in the streamed GDS, scan-sim gave SCAN PASS on all 8 chains, and each -bad
+target failed as it must. clock-report read the macro clock lead at 0.693 to 1.073 ns slow and
 0.280 to 0.471 ns fast (clock-6, runs/clock_tree.rst). A first ``make -k own-checks`` in that checkout began to rebuild
 synthesis, because the placed-design check depends on the flow's stages and the copied layout has no stage stamps;
 it was stopped by its process group before it wrote anything that the sign-off run read.
