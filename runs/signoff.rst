@@ -343,7 +343,7 @@ The fence and the cut rows cleared three classes at once: the sign-off deck find
 the router's own check and sign-off's find no routing violation, and no net is over the antenna ratio. The FAIL
 verdict comes from those three pending rows, under which nothing failed any more (now removed), and from the hand-off
 views, which the run did not build. Setup is worse than on eco-4: the copy path from the read registers through the
-rounding to copy_data misses by 1.286 ns, where global routing had read -0.569 ns.
+rounding to copy_data misses by 1.286 ns, where global routing had read -0.569 ns::
 
     fail setup/func/slow_1p08V_125C: -1.2857 ns (at least 0), u_accumulator.bist_read_data[163]$_DFF_PN0_/Q to
       u_accumulator.copy_data[95]$_DFF_PN0_/D; 52 of 25287 endpoints miss, by 14.3 ns in all
