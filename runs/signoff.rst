@@ -139,7 +139,7 @@ The DRC deck was still running (four rule groups, none finished) when the sessio
 levels, faults, clocks and record had not reported; the run gave no verdict and wrote no runs/signoff.csv.
 
 antenna, grid, routing and ir fail only because signoff-1's pending rows for them no longer match a miss: the
-layout itself passes each of them. Those rows are removed. The timing items that fail, with the run's figures:
+layout itself passes each of them. Those rows are removed. The timing items that fail, with the run's figures::
 
     fail setup/func/slow_1p08V_125C: -2.0908 ns (at least 0), u_accumulator.bist_read_data[85]$_DFF_PN0_/Q to
          u_accumulator.copy_data[46]$_DFF_PN0_/D; 228 of 25287 endpoints miss, by 101.3 ns in all
