@@ -101,8 +101,9 @@ README's table of open items.
      - Toggles and FIFO pointers cross in four stages, the reset flags in two, and a received flag blocks them.
      - Bench run resets with the core reset swept over every hclk cycle of a waited access, and the synchroniser
        delay bench, which repeats resets at bench seeds 1 to 3 and reset_traffic at seed 1 with every sync_bit
-       taking a change one edge late at random (sync-1 in the bench record). Seed 2 ends an access OKAY 79 ns after
-       core_rst_n, past the interface's 3 hclk cycles
+       taking a change one edge late at random (sync-1 and sync-3 in the bench record). Seed 2 ended an access OKAY
+       79 ns after core_rst_n, past a 3-cycle bound that held only for nominal synchronisers. The interface bound is
+       now 4 hclk cycles, and every run passes (sync-3)
    * - S2
      - high
      - Slot numbers repeat every 10 ms, so time from slot and symbol alone puts four frames of a 25 Hz site at 0,

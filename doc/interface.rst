@@ -126,8 +126,9 @@ acknowledge handshake and take about 6 to 10 hclk cycles, with HREADYOUT low mea
 An access to a core-side register while core_rst_n is asserted or its effect is still being flushed, or an access
 in flight that the core had not yet performed when core_rst_n asserts, ends with ERROR, and a write ended with ERROR
 has no effect. An access that the core had already performed, with its acknowledge still crossing when core_rst_n
-asserts, ends with OKAY and its true read data, within 3 hclk cycles of the reset. The slave takes an access in the
-first hclk cycle after hresetn is released.
+asserts, ends with OKAY and its true read data, within 4 hclk cycles of the reset. The core reset flag reaches the
+slave in two hclk edges, or three when the first edge takes the change late, and the response takes one more cycle.
+The slave takes an access in the first hclk cycle after hresetn is released.
 
 Registers
 ---------

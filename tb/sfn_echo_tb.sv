@@ -2253,8 +2253,8 @@ module sfn_echo_tb;
   endtask
 
   // RESET TESTS
-  // OKAY is taken only with the right data and within three hclk cycles of the core reset, the
-  // time its flag takes to reach the slave.
+  // OKAY is taken only with the right data and within four hclk cycles of the core reset, the
+  // time its flag takes to reach the slave when its first edge takes the change late.
   task automatic sweep_core_reset_on_access();
     logic [11:0] target;
     logic [11:0] first;
@@ -2296,7 +2296,7 @@ module sfn_echo_tb;
           check(!error && (write || data == pattern),
                 $sformatf("access finished before the core reset reads %h with %s", data, error ? "ERROR" : "OKAY"));
         end else if (!error) begin
-          check(done_time <= core_reset_time + 3.0 * HCLK_PERIOD,
+          check(done_time <= core_reset_time + 4.0 * HCLK_PERIOD,
                 $sformatf("access ended OKAY %0.1f ns after core_rst_n asserted", done_time - core_reset_time));
           check(write || data == pattern,
                 $sformatf("read with the core reset %0d hclk cycles into it ended OKAY %0.1f ns after the reset with %h, not %h",
