@@ -133,6 +133,26 @@ proc drop_near_repeaters {pin} {
   }
   return $dropped
 }
+# A stage of delay goes in ahead of a clock buffer's input, beside it.
+set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+proc delay_input {input name} {
+  set block [ord::get_db_block]
+  set previous [$input getNet]
+  set next [odb::dbNet_create $block "${name}_net"]
+  $next setSigType CLOCK
+  set stage [odb::dbInst_create $block $::delay_master $name]
+  $stage setLocation {*}[[$input getInst] getLocation]
+  $stage setPlacementStatus PLACED
+  $input disconnect
+  [$stage findITerm A] connect $previous
+  [$stage findITerm X] connect $next
+  $input connect $next
+}
+
+# Behind a bank that is short of the band, a near repeater is taken out. A bank that leads by more than the band gets
+# stages ahead of its leaf, one per pass on the routed wires. The band's top is 0.87 ns at the slow corner, since the
+# fast lead is 0.46 times the slow one and the fast band ends at 0.4 ns.
+set lead_high 0.87
 set clock_changes 0
 foreach group {accumulator residual pilot} {
   foreach pin [macro_clock_pins $group] {
@@ -145,20 +165,50 @@ foreach group {accumulator residual pilot} {
     }
   }
 }
+if {$clock_changes} {
+  read_parasitics
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set long_pins {}
+  foreach group {accumulator residual pilot} {
+    foreach pin [macro_clock_pins $group] {
+      set lead [pin_lead $pin]
+      if {$lead > $lead_high} {
+        lappend long_pins [list $group $pin $lead]
+      }
+    }
+  }
+  if {[llength $long_pins] == 0} {
+    break
+  }
+  foreach item $long_pins {
+    lassign $item group pin lead
+    set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    delay_input [$leaf findITerm A] "macro_clock_${group}_delay_${round}_[$leaf getName]_$pass"
+    puts "macro clock: [get_full_name $pin] lead [format %.3f $lead] ns routed, one stage ahead of its leaf"
+    incr clock_changes
+  }
+  read_parasitics
+}
 
-# A branch whose mean lead is short of the middle of the band then loses stages from the end of its delay chain,
-# about 0.09 ns each at the slow corner. A branch without a chain keeps its lead.
-foreach group {accumulator residual pilot} {
+# A branch whose mean lead is short of its role's target then loses stages from the end of its delay chain, about
+# 0.09 ns each at the slow corner, as long as no bank goes over the band, and a branch whose mean lead is over the
+# band gains stages ahead of its driver, one at a time. A branch without a chain keeps a short lead.
+proc mean_lead {group} {
   sta::worst_slack_cmd max
   set leads {}
   foreach pin [macro_clock_pins $group] {
     lappend leads [pin_lead $pin]
   }
-  set lead [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+  return [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+}
+foreach group {accumulator residual pilot} {
+  set lead [mean_lead $group]
+  set longest [tcl::mathfunc::max {*}[lmap pin [macro_clock_pins $group] {pin_lead $pin}]]
   set driver_pin [[$block findInst "macro_clock_${group}_driver"] findITerm A]
   set trimmed 0
   set wanted [expr {int(round(([dict get $macro_clock_lead $group] - $lead) / $stage_delay))}]
-  while {$trimmed < $wanted} {
+  while {$trimmed < $wanted && $longest + ($trimmed + 1) * $stage_delay <= $lead_high} {
     set chain_net [$driver_pin getNet]
     if {![string match "macro_clock_${group}_delay_*" [$chain_net getName]]} {
       break
@@ -171,11 +221,19 @@ foreach group {accumulator residual pilot} {
     $driver_pin connect $previous
     incr trimmed
   }
-  puts "macro clock: $group mean lead [format %.3f $lead] ns routed, $trimmed delay stages taken out"
-  incr clock_changes $trimmed
-}
-if {$clock_changes} {
-  read_parasitics
+  if {$trimmed} {
+    read_parasitics
+    set lead [mean_lead $group]
+  }
+  set added 0
+  while {$lead > $lead_high && $added < 4} {
+    delay_input $driver_pin "macro_clock_${group}_delay_${round}_$added"
+    incr added
+    read_parasitics
+    set lead [mean_lead $group]
+  }
+  puts "macro clock: $group mean lead [format %.3f $lead] ns routed, $trimmed delay stages taken out, $added added"
+  incr clock_changes [expr {$trimmed + $added}]
 }
 
 # CLOCK PIN SLEW
@@ -362,9 +420,9 @@ puts "nwell keep-out: $fill_removed fill cells taken out"
 detailed_route {*}$route_arguments
 
 # ANTENNAS
-# The nets that this round's route leaves over the antenna ratio are counted, and the next round gives their pins a
-# diode before its route.
-set antennas [antenna_nets $build/${round}_eco_antennas.rpt]
-puts "antennas: $antennas nets over the ratio at the end of the stage"
+# The rerouted nets can go over the antenna ratio (87 nets after the first round on the fenced layout, eco-6), so
+# they get diodes and are routed again, as in the detailed routing stage. Any net still over the ratio is counted,
+# and the next round gives its pins a diode before its route.
+set antennas [repair_routed_antennas ${round}_eco $route_arguments 2]
 
 write_db $build/${round}_eco.odb
