@@ -40,7 +40,14 @@ proc repair_routed_antennas {stage route_arguments rounds} {
       break
     }
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    # A diode on a channel net must stand in the channel, which admits only its group, and the repair's legalizer
+    # cannot reach past the banks on either side of it (DPL-0036 on one diode, rec-1). The channel therefore admits
+    # other cells while the diodes go in, and those that land in it join its group.
+    set region [[ord::get_db_block] findRegion accumulator_channel]
+    $region setRegionType INCLUSIVE
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    join_channel
+    $region setRegionType EXCLUSIVE
     place_fill
     detailed_route {*}$route_arguments
   }

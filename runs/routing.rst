@@ -512,3 +512,57 @@ rounds were not run on it in this pass; sign-off read the route directly (signof
    * - Antenna nets at the end
      - 0
      - 0
+
+eco-6: one ECO round on route-13
+--------------------------------
+
+eco-6 ran the extraction and the first ECO round (scripts of commit 7b216c8, 8 threads, 31 minutes) on route-13 in
+its own build folder, as a trial of the round on the fenced layout before the clean rebuild reached it. The repair
+read the routed wires as sign-off does (``routed: slow setup -1.286``, the figure of signoff-6), and its electrical
+repair took most of the setup miss with it::
+
+    [INFO RSZ-0038] Inserted 287 buffers in 384 nets.
+    electrical: 48 drivers buffered, 0 nets still over a limit
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.672 |      -37.1 |       -9.9 |     78
+    final |       0 |      30 |        6 |      0 |    13 |    +0.0% |   -0.162 |      -33.9 |       -0.3 |      2
+    repaired: slow setup -0.162 hold 0.025 ns
+    eco: 93573 cells kept in place, 932 nets changed
+    [INFO DRT-0199]   Number of violations = 0.
+    antennas: 87 nets over the ratio at the end of the stage
+
+The route of the 932 changed nets converged, but 87 of them ended over the antenna ratio, and the round had no
+antenna repair after its route. The ECO now runs the detailed routing stage's two antenna rounds after its route.
+openroad also returned exit status 1 after ``write_db`` had written the round's database, with no error in its log;
+the trial sent its standard output nowhere, so the message was lost. Its macro clock section found the pilot banks
+at 1.072 ns and accumulator banks 0 and 1 at 1.016 to 1.030 ns, over the band, and could only shorten a lead.
+
+A trial of the new macro clock section alone on the same wires (clock-7, 2 threads, 14 minutes) put three stages
+ahead of each long leaf, one per pass with the wires read again after each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Slow lead before (ns)
+     - Slow lead after (ns)
+     - Fast lead after (ns)
+   * - Accumulator 0, 1
+     - 1.030, 1.016
+     - 0.804, 0.804
+     - 0.356, 0.356
+   * - Accumulator 2, 3
+     - 0.705, 0.693
+     - 0.705, 0.693
+     - 0.291, 0.280
+   * - Residual 0 to 3
+     - 0.810 to 0.812
+     - 0.810 to 0.812
+     - 0.370 to 0.371
+   * - Pilot 0, 1
+     - 1.072, 1.073
+     - 0.788, 0.789
+     - 0.349, 0.349
+
+Accumulator bank 3 stays 7 ps short of 0.70 ns, since no repeater near its leaf can go. A first version that sized
+the branch stages from a fixed 0.09 ns per stage put the residual banks at 0.662 ns, since a stage on the routed
+wires is 0.11 to 0.15 ns, and was replaced by the measured passes.
