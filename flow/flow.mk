@@ -17,7 +17,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/sfn_echo/base
 SDC := $(SFN_ROOT)/constraints/func.sdc $(SFN_ROOT)/constraints/sfn_echo.sdc
 STAGE_TIME = /usr/bin/time -f "$(notdir $@) %e s" -a -o $(SFN_BUILD)/times.txt
 
-.PHONY: synth floorplan place cts route eco final handoff ci-flow floorplan-check withdrawn-check clean-flow FORCE
+.PHONY: synth floorplan place cts route eco final handoff ci-flow floorplan-check withdrawn-check clean-flow datapath-report FORCE
 
 synth: $(SFN_BUILD)/1_synth.v
 floorplan: $(SFN_BUILD)/2_4_grid.odb
@@ -123,6 +123,13 @@ $(SFN_BUILD)/5_4_extract_slow.spef $(SFN_BUILD)/5_4_extract_fast.spef &: $(SFN_B
 $(SFN_BUILD)/5_4_eco.odb: $(SFN_BUILD)/5_3_eco.odb $(SFN_BUILD)/5_4_extract_slow.spef $(SFN_BUILD)/inputs/eco.sha
 	ECO_ROUND=5_4 ECO_FROM=5_3_eco $(STAGE_TIME) openroad -no_init -threads $(ECO_CORES) -exit \
 	  -log $(SFN_BUILD)/5_4_eco.log $(SFN_ROOT)/flow/eco.tcl
+
+# DATAPATH REPORT
+# Worst path and wire length of the accumulator's read, write and copy legs on one stage's database, by hand, for
+# example make datapath-report REPORT_STAGE=5_1_grt.
+REPORT_STAGE ?= 5_1_grt
+datapath-report:
+	REPORT_STAGE=$(REPORT_STAGE) $(OPENROAD) -log $(SFN_BUILD)/datapath_$(REPORT_STAGE).log $(SFN_ROOT)/flow/datapath_report.tcl
 
 # FINAL VIEWS
 # The final views come from the second ECO round. FINAL_FROM names another routed database (5_3_eco, 5_2_route) for

@@ -566,3 +566,62 @@ ahead of each long leaf, one per pass with the wires read again after each:
 Accumulator bank 3 stays 7 ps short of 0.70 ns, since no repeater near its leaf can go. A first version that sized
 the branch stages from a fixed 0.09 ns per stage put the residual banks at 0.662 ns, since a stage on the routed
 wires is 0.11 to 0.15 ns, and was replaced by the measured passes.
+
+rec-1: the first clean rebuild
+------------------------------
+
+rec-1 was ``make signoff`` on a fresh clone of commit 7b216c8, the first run of the flow's placement, repair and macro
+clock changes since route-13 (the copy registers carried to their logic, the rebuffer rows taken out before the
+second repair, the macro clock leaves outside each pin edge). While it ran, the clone was fast-forwarded to commits
+that changed only the bench, the documents and the ECO script, none of them an input of a stage it had reached.
+Synthesis to global routing took 42 minutes at 6 threads, and setup was met at global route for the first time on the
+fenced floorplan::
+
+    legalized: slow setup -0.422 hold 0.044 ns
+    repaired again: slow setup -0.074 hold 0.044 ns
+    global route: slow setup -0.450 hold -0.258 ns
+    setup repaired: slow setup 0.082 hold -0.297 ns
+    global route final: slow setup 0.082 hold 0.033 ns
+    global route final: fast setup 3.275 hold -0.025 ns
+
+The macro clock stage put the leads at 0.859 to 0.968 ns at the slow corner and 0.353 to 0.438 ns at the fast one on
+the placement estimate. Detailed routing converged to 0 violations in 40 minutes at 14 threads, and then stopped in
+its first antenna round::
+
+    antennas: 85 nets over the ratio after routing round 1
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  ANTENNA_115
+    [ERROR DPL-0036] Detailed placement failed.
+
+The diode belonged to a net in the accumulator channel. The channel is an exclusive region that admits only the
+datapath's group, and the banks above and below it leave the repair's legalizer no row within its reach, so a diode
+beside a channel cell had nowhere to go. route-13 had only met diodes outside the channel. The antenna round now opens
+the channel to other cells while the diodes go in, adds those that land in it to the group and closes it again. The
+kit's router also warns that a repair on detailed routes should take one iteration, so the round takes one.
+
+The accumulator's legs on rec-1's databases, from flow/datapath_report.tcl (worst path per leg at the slow corner;
+wire is the half-perimeter of each net on the path, summed; clocks are ideal before the tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leg
+     - Global placement (ns, um)
+     - Detailed placement (ns, um)
+     - Global route, after repair (ns, um)
+   * - Read to add to write
+     - 0.262, 1,852
+     - 0.124, 2,041
+     - 0.500, 5,290
+   * - Read to copy
+     - -1.320, 3,606
+     - 0.107, 2,912
+     - 0.295, 5,212
+   * - Copy to residual banks
+     - 5.810, 1,884
+     - 3.950, 3,411
+     - 5.594, 6,738
+
+At global placement the copy registers still stand where the timing-driven placement left them; detailed placement
+moves each to the first logic that drives it, which takes the read-to-copy leg from -1.320 to 0.107 ns, and the copy
+data's longer wire to the residual banks then falls in a leg with over 3.9 ns of slack.
