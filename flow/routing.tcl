@@ -29,6 +29,27 @@ proc place_fill {} {
   check_placement -verbose
 }
 
+proc join_channel_edge {region} {
+  set block [ord::get_db_block]
+  set group [$block findGroup accumulator_datapath]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach boundary [$region getBoundaries] {
+      if {[$box xMax] > [$boundary xMin] && [$box xMin] < [$boundary xMax] && [$box yMax] > [$boundary yMin] &&
+          [$box yMin] < [$boundary yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "accumulator channel: $joined cells on its edge joined"
+}
+
 # Nets that the routed wires put over the antenna ratio get diodes, in room freed by taking the fill out, and are
 # routed again, for the given number of rounds at most; each round is a full pass of the detailed router (about
 # 15 minutes here). The count at the end goes to the stage's log and report.
@@ -42,12 +63,15 @@ proc repair_routed_antennas {stage route_arguments rounds} {
     remove_fillers
     # A diode on a channel net must stand in the channel, which admits only its group, and the repair's legalizer
     # cannot reach past the banks on either side of it (DPL-0036 on one diode, rec-1). The channel therefore admits
-    # other cells while the diodes go in, and those that land in it join its group.
+    # other cells while the diodes go in. Every cell that then touches it joins its group and is legalized into it,
+    # since a diode or buffer left across its edge fails the region check (40 cells, eco-7).
     set region [[ord::get_db_block] findRegion accumulator_channel]
     $region setRegionType INCLUSIVE
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    join_channel_edge $region
     join_channel
     $region setRegionType EXCLUSIVE
+    detailed_placement
     place_fill
     detailed_route {*}$route_arguments
   }
