@@ -625,3 +625,22 @@ wire is the half-perimeter of each net on the path, summed; clocks are ideal bef
 At global placement the copy registers still stand where the timing-driven placement left them; detailed placement
 moves each to the first logic that drives it, which takes the read-to-copy leg from -1.320 to 0.107 ns, and the copy
 data's longer wire to the residual banks then falls in a leg with over 3.9 ns of slack.
+
+eco-7: the ECO round with its antenna rounds
+--------------------------------------------
+
+eco-7 repeated eco-6's round on route-13 with the scripts of commit 022ca51 (8 threads, 37 minutes): the macro clock
+stages of clock-7, then the antenna rounds after the route, with the channel opened to the diodes. The repair
+and the route came out as in eco-6 (``repaired: slow setup -0.162``, 946 nets changed, 0 routing violations), and
+the first antenna round stopped on the legalizer's region check::
+
+    antennas: 96 nets over the ratio after routing round 1
+    [WARNING DPL-0008] Region placement check failed (40).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The 40 cells were diodes and wire repair buffers that the open channel had let the legalizer put across its edge,
+half in and half out, so that neither the group's nor the other cells' rule held once the channel was closed. The
+round now adds every cell that touches the channel to its group and legalizes again after closing it. A trial of
+that step alone on eco-6's database, which has 87 nets over the ratio, inserted 177 diodes, joined 51 cells on the
+edge and 33 inside, and left a legal placement. The full round has not run again on route-13. Its standard output
+was kept this time, and its exit status 1 came with that error, so eco-6's silent exit status 1 remains unexplained.

@@ -530,3 +530,48 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - clock_tree.rst
+   * - sync-3
+     - coverage with the synchroniser delay bench, OKAY bound at 4 hclk cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench.rst
+   * - eco-6
+     - extraction and one ECO round on route-13, in a folder of its own
+     - -0.162 after repair (estimates for changed nets)
+     - -33.9
+     - +0.022
+     -
+     - 0 routing, 87 antenna nets
+     -
+     - routing.rst
+   * - clock-7
+     - macro clock section of the ECO alone on route-13's extraction
+     -
+     -
+     -
+     -
+     -
+     -
+     - routing.rst
+   * - rec-1
+     - make signoff on a clean clone of 7b216c8; stopped in the first antenna round of detailed routing (DPL-0036)
+     - +0.082 at global route after repair
+     -
+     - -0.025 (fast, global route)
+     - 0
+     - 0 routing, 85 antenna nets before the stop
+     -
+     - routing.rst
+   * - eco-7
+     - one ECO round on route-13 with its antenna rounds; stopped on the region check (DPL-0033)
+     - -0.162 after repair (estimates for changed nets)
+     -
+     - +0.022
+     -
+     - 0 routing, 96 antenna nets before the stop
+     -
+     - routing.rst
