@@ -542,7 +542,7 @@ routing, parasitics are the flow's estimates from placement or global routes; th
    * - eco-6
      - extraction and one ECO round on route-13, in a folder of its own
      - -0.162 after repair (estimates for changed nets)
-     - -33.9
+     - -0.3
      - +0.022
      -
      - 0 routing, 87 antenna nets
