@@ -29,6 +29,41 @@ proc place_fill {} {
   check_placement -verbose
 }
 
+proc insert_diodes {report prefix} {
+  set block [ord::get_db_block]
+  set sink ""
+  set pins [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> sink]} {
+      continue
+    }
+    if {[string match "*(VIOLATED)*" $line] && $sink ne ""} {
+      dict set pins $sink 1
+    }
+  }
+  close $file
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  foreach sink [dict keys $pins] {
+    set slash [string last "/" $sink]
+    set inst [$block findInst [string range $sink 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "antenna diodes: no instance for $sink"
+    }
+    set iterm [$inst findITerm [string range $sink [expr {$slash + 1}] end]]
+    set diode [odb::dbInst_create $block $master ${prefix}_$diodes]
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr diodes
+  }
+  if {$diodes == 0} {
+    error "antenna diodes: no sink pin over the ratio in [file tail $report]"
+  }
+  puts "antenna diodes: $diodes sink pins from [file tail $report]"
+}
+
 proc join_channel_edge {region} {
   set block [ord::get_db_block]
   set group [$block findGroup accumulator_datapath]
@@ -61,16 +96,13 @@ proc repair_routed_antennas {stage route_arguments rounds} {
       break
     }
     remove_fillers
-    # A diode on a channel net must stand in the channel, which admits only its group, and the repair's legalizer
-    # cannot reach past the banks on either side of it (DPL-0036 on one diode, rec-1). The channel therefore admits
-    # other cells while the diodes go in. Every cell that then touches it joins its group and is legalized into it,
-    # since a diode or buffer left across its edge fails the region check (40 cells, eco-7).
-    set region [[ord::get_db_block] findRegion accumulator_channel]
-    $region setRegionType INCLUSIVE
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    join_channel_edge $region
+    # Each sink pin over the ratio gets a diode at its cell, placed here rather than by the router's antenna repair:
+    # a diode on a channel net must stand in the channel, which admits only its group, and the repair's own
+    # legalizer cannot reach past the banks on either side (DPL-0036, rec-1 and rec-2). Diodes that land in the
+    # channel or on its edge join its group, so that the legalizer may keep them there.
+    insert_diodes $::build/${stage}_antennas_$round.rpt ${stage}_diode_$round
+    join_channel_edge [[ord::get_db_block] findRegion accumulator_channel]
     join_channel
-    $region setRegionType EXCLUSIVE
     detailed_placement
     place_fill
     detailed_route {*}$route_arguments
