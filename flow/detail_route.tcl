@@ -14,7 +14,18 @@ place_fill
 detailed_route {*}$route_arguments
 
 # ANTENNAS
-# Diodes went in at global routing with a margin. Nets that the final wires still put over the ratio get diodes here.
-repair_routed_antennas 5_2 $route_arguments 2
-
+# Diodes went in at global routing with a margin. Nets that the final wires still put over the ratio get diodes here,
+# with incremental global routes that count the room per layer as the global route stage does. The route is written
+# first, and if the antenna rounds stop on an error it stands, with its first report naming the pins that the ECO
+# gives diodes.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.35
 write_db $build/5_2_route.odb
+if {[catch {repair_routed_antennas 5_2 $route_arguments 2} message]} {
+  puts "antennas: the antenna rounds stopped, and the route before them stands: $message"
+  file copy -force $build/5_2_antennas_1.rpt $build/5_2_antennas.rpt
+} else {
+  write_db $build/5_2_route.odb
+}

@@ -14,29 +14,6 @@ source $::env(SFN_ROOT)/flow/routing.tcl
 
 set block [ord::get_db_block]
 
-# CHANGED NETS
-# Each net's pins, with their cells' masters and places, before the repair. A net whose list changes loses its wires
-# and is routed again; the others keep theirs.
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set items {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
-        [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend items [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $items]
-  }
-  return $pins
-}
-
 # The incremental global routes of the repair count the same room per layer as the global route stage. eco-2 ran
 # without these, and after its antenna round the detailed router kept about 150 shorts among accumulator read nets on
 # TopMetal1 and Metal4 beside the bank column. A TopMetal1 adjustment of 0.5 left the detailed route of the third
@@ -389,18 +366,7 @@ if {$left} {
 puts "nwell keep-out: [llength $keep_out] zones, $moved cells moved out"
 
 
-set after [net_pins]
-set rerouted 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
+set rerouted [unroute_changed_nets $before]
 
 puts "eco: [llength $locked] cells kept in place, $rerouted nets changed"
 
@@ -423,6 +389,12 @@ detailed_route {*}$route_arguments
 # The rerouted nets can go over the antenna ratio (87 nets after the first round on the fenced layout, eco-6), so
 # they get diodes and are routed again, as in the detailed routing stage. Any net still over the ratio is counted,
 # and the next round gives its pins a diode before its route.
-set antennas [repair_routed_antennas ${round}_eco $route_arguments 2]
-
+# The round's route is written before the antenna rounds. If they stop on an error, that route stands, and its
+# first report names the pins that the next round gives diodes.
 write_db $build/${round}_eco.odb
+if {[catch {repair_routed_antennas ${round}_eco $route_arguments 2} message]} {
+  puts "antennas: the antenna rounds stopped, and the route before them stands: $message"
+  file copy -force $build/${round}_eco_antennas_1.rpt $build/${round}_eco_antennas.rpt
+} else {
+  write_db $build/${round}_eco.odb
+}

@@ -29,6 +29,46 @@ proc place_fill {} {
   check_placement -verbose
 }
 
+# CHANGED NETS
+# Each net's pins, with their cells' masters and places. A net whose list changes loses its wires and is routed
+# again; the others keep theirs.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend items [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+proc unroute_changed_nets {before} {
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  return $changed
+}
+
+# ANTENNA DIODES
 proc insert_diodes {report prefix} {
   set block [ord::get_db_block]
   set sink ""
@@ -99,11 +139,17 @@ proc repair_routed_antennas {stage route_arguments rounds} {
     # Each sink pin over the ratio gets a diode at its cell, placed here rather than by the router's antenna repair:
     # a diode on a channel net must stand in the channel, which admits only its group, and the repair's own
     # legalizer cannot reach past the banks on either side (DPL-0036, rec-1 and rec-2). Diodes that land in the
-    # channel or on its edge join its group, so that the legalizer may keep them there.
+    # channel or on its edge join its group, so that the legalizer may keep them there. Every net whose pins the
+    # diodes or the legalizer moved loses its wires and gets new global routes, since the detailed router cannot
+    # reach a moved pin from the old guides (DRT-0206, rec-2).
+    global_route -start_incremental
+    set before [net_pins]
     insert_diodes $::build/${stage}_antennas_$round.rpt ${stage}_diode_$round
     join_channel_edge [[ord::get_db_block] findRegion accumulator_channel]
     join_channel
     detailed_placement
+    puts "antennas: [unroute_changed_nets $before] nets changed by the diodes"
+    global_route -end_incremental
     place_fill
     detailed_route {*}$route_arguments
   }
