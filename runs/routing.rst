@@ -644,3 +644,42 @@ round now adds every cell that touches the channel to its group and legalizes ag
 that step alone on eco-6's database, which has 87 nets over the ratio, inserted 177 diodes, joined 51 cells on the
 edge and 33 inside, and left a legal placement. The full round has not run again on route-13. Its standard output
 was kept this time, and its exit status 1 came with that error, so eco-6's silent exit status 1 remains unexplained.
+
+rec-2: the clean rebuild of record
+----------------------------------
+
+rec-2 is ``make signoff`` on a fresh clone of commit 022ca51, started at 08:48. Its stages through global routing
+wrote logs identical to rec-1's line for line, apart from times and thread counts, so the stages repeat exactly at
+their pinned thread counts. Its detailed routing stopped twice in the first antenna round, and each time the clone was
+fast-forwarded to the fix and ``make signoff`` started again in it. Make then redid only detailed routing and what
+follows, since the fixes change flow/routing.tcl and flow/detail_route.tcl, which only those stages read, and every
+earlier stage's inputs hash as before. This is the same result as a clean run of the last commit, because the stages
+before it are exact repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Commit
+     - Stopped on
+     - Cause and fix
+   * - 1
+     - 022ca51 (fast-forwarded to f806fba before detailed routing)
+     - stopped by its process group at 09:33, during detailed routing
+     - eco-7 had shown that the antenna round with the channel opened would fail the region check; the fix was to
+       join the channel's edge cells to its group
+   * - 2
+     - f806fba
+     - ``[ERROR DPL-0036] Detailed placement failed`` on ANTENNA_115, as in rec-1, after 37 minutes
+     - the router's antenna repair could not place the diode even with the channel open; the antenna rounds now put
+       their own diodes at the sink cells and join the channel's group before legalizing
+   * - 3
+     - 278eb1c
+     - ``[ERROR DRT-0206] checkConnectivity error``, 8 nets with one pin not visited, after 44 minutes
+     - the legalizer had moved cells beside the new diodes (place31322 and others) off their global routes; the
+       rounds now take the wires off every net whose pins moved and route them again incrementally, as the ECO
+       does, and a stage whose antenna rounds stop keeps the route it wrote before them
+   * - 4
+     - 48c4beb
+     - running
+     -
