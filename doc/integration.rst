@@ -74,7 +74,7 @@ TopMetal1, and no row enters it. The die edge lies 4.80 um further east and 3.78
 
 We counted what the eco-4 database holds in the square and on out to the die corner. As a control, the same count on
 the 250 um square at the south-west corner of the core finds 15,821 instances, 67 rows, 1,484 supply shapes and
-2,638 signal wire segments, so the query does see what is there.
+2,648 signal wire segments, so the query does see what is there.
 
 .. list-table:: Keep-out contents, eco-4 database
    :header-rows: 1
@@ -486,18 +486,20 @@ function, 37,018 in shift). The ratio of the two figures (40%) is therefore not 
      - 37,019
      - 4.3%
    * - shift
-     - 13,103
+     - 13,061
      - 37,018
-     - 35.4%
+     - 35.3%
    * - both
-     - 14,677
+     - 14,635
      - 74,037
      - 19.8%
 
-In function only the crossings and the reset synchronisers' first stages are excepted, which is what the design
-intends. The shift figure is dominated by the test-mode reset paths, which are static while the chains shift. Three
-counted endpoints are not register pins: the two bypass multiplexer inputs in function and the antenna diode input in
-shift. They explain why the two modes differ by one timed endpoint, and they do not change the reasoning.
+In shift the 42 clock-gate enables of the register bank fall under both the hclk-to-core_clk bound and the reset
+bound, and they are counted once here. In function only the crossings and the reset synchronisers' first stages are
+excepted, which is what the design intends. The shift figure is dominated by the test-mode reset paths, which are
+static while the chains shift. Three counted endpoints are not register pins: the two bypass multiplexer inputs in
+function and the antenna diode input in shift. They explain why the two modes differ by one timed endpoint, and they
+do not change the reasoning.
 
 Hand-off views
 --------------
