@@ -60,7 +60,8 @@ What it cost
 
 The kit still ships the withdrawn macro's LEF, so both sizes are measured. In eco-4 the four banks stand as a 2 x 2
 block on the north edge, banks 0 and 1 in the upper row, with a logic channel between the rows and a 150 um gap
-between the columns that placement keeps clear.
+between the columns. The gaps are not kept free of cells, and the one in the lower row holds 34 cells other than fill
+and decap.
 
 .. list-table:: Area, kit LEFs and the eco-4 database
    :header-rows: 1
@@ -107,10 +108,11 @@ stand below the lower bank row.
      - +3.105 / +5.018
 
 The worst path of the block is the copy path, which does not pass through the bank mux. Its read register stands in
-the channel, while the rounding logic and the copy register stand below the lower bank row, so the register's net
-crosses accumulator bank 3 and carries 378 fF (1.10 ns at the slow corner). The read registers also carry the worst
-capacitance miss of the block (bist_read_data[142], 357.3 fF against 300 at the slow corner). Hold at the banks is
-met, with 0.101 ns at the slow corner on A_BIST_DIN of bank 2 and on A_DIN of bank 3.
+the channel, while the rounding logic and the copy register stand below the lower bank row. Its net runs down on
+Metal4 about 11 um east of accumulator bank 3, with no wire over a bank, and carries 378 fF (1.10 ns at the slow
+corner). The read registers also carry the worst capacitance miss of the block (bist_read_data[142], 357.3 fF against
+300 at the slow corner). Hold at the banks is met, with 0.101 ns at the slow corner on A_BIST_DIN of bank 2 and on
+A_DIN of bank 3.
 The 23 endpoints that miss setup in signoff-5 are these 20, two correlator site totals and one CORDIC register.
 
 Four banks also bring four BIST selects and four macro clock pins, which hang on a clock branch of their own.
