@@ -681,5 +681,20 @@ before it are exact repeats.
        does, and a stage whose antenna rounds stop keeps the route it wrote before them
    * - 4
      - 48c4beb
-     - running
+     - ran on (see below)
      -
+
+The fourth attempt's detailed routing took 70 minutes at 14 threads. The main route converged as in rec-1 (35,904
+violations in the first pass, 0 after the sixth), and the two antenna rounds then ran as planned::
+
+    antennas: 85 nets over the ratio after routing round 1
+    antenna diodes: 89 sink pins from 5_2_antennas_1.rpt
+    accumulator channel: 11 cells on its edge joined
+    antennas: 123 nets changed by the diodes
+    antennas: 4 nets over the ratio after routing round 2
+    antennas: 3 nets over the ratio at the end of the stage
+
+Each round's reroute converged to 0 violations (2,791 and 193 in its first pass). Three nets stay over the ratio at
+the end of the stage, so the "no stage ends with a net over the ratio" rule is not met here; the ECO round gives their
+sink pins diodes before its route. The extraction read setup at -0.531 ns and hold at -0.021 ns (slow) and -0.051 ns
+(fast) on the routed wires, against +0.082 ns and -0.025 ns at global route.
