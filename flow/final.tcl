@@ -12,6 +12,18 @@ if {![design_is_routed]} {
   error "final: the design has unrouted nets"
 }
 
+# NAMES
+# The antenna rounds name their diodes after the stage (5_2_diode_1_0), which is no Verilog identifier, so the netlist
+# did not parse in sign-off (signoff-7). Such cells take a prefix before the views are written.
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^[0-9]} [$inst getName]]} {
+    $inst rename "antenna_[$inst getName]"
+    incr renamed
+  }
+}
+puts "names: $renamed cells renamed"
+
 # SUPPLIES
 # Every cell, fill included, on VDD and VSS.
 global_connect
