@@ -698,3 +698,43 @@ Each round's reroute converged to 0 violations (2,791 and 193 in its first pass)
 the end of the stage, so the "no stage ends with a net over the ratio" rule is not met here; the ECO round gives their
 sink pins diodes before its route. The extraction read setup at -0.531 ns and hold at -0.021 ns (slow) and -0.051 ns
 (fast) on the routed wires, against +0.082 ns and -0.025 ns at global route.
+
+The ECO round (5_3, 70 minutes at 11 threads) read the extraction as sign-off does and repaired on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Slow setup (ns)
+     - Hold (ns)
+     - Notes
+   * - Routed, extracted
+     - -0.531
+     - -0.021 slow, -0.051 fast
+     -
+   * - Macro clock leads
+     -
+     -
+     - accumulator banks 1.058 to 1.059 ns and pilot banks 1.074 ns got three and two stages ahead of their leaves;
+       branch means then 0.842, 0.795 and 0.791 ns
+   * - Electrical repair
+     -
+     -
+     - 224 slew and 178 capacitance pins, 252 buffers in 366 nets, 45 drivers buffered, 4 clock pins buffered
+   * - Setup and hold repair (estimates on changed nets)
+     - +0.101
+     - +0.105 slow, +0.021 fast
+     - 14 resized, 7 buffers, 16 hold buffers
+   * - Route of 868 changed nets
+     -
+     -
+     - 9,376 violations in the first pass, 0 after the fifth
+   * - Antenna rounds
+     -
+     -
+     - 86 nets, 101 diodes, 166 nets rerouted; 20 nets, 21 diodes, 29 nets rerouted; 4 nets left
+
+The final stage then wrote a netlist that no Verilog reader takes, since the antenna rounds name their diodes after
+the stage (``sg13g2_antennanp 5_2_diode_1_0``), and signoff-7's netlist checks ended in error (runs/signoff.rst).
+flow/final.tcl now gives such cells a prefix before the views are written (commit 4c21557), and rec-3 redid the final
+stage and the hand-off views on a copy of rec-2's build with that change.
