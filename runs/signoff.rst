@@ -396,3 +396,22 @@ it was stopped by its process group before it wrote anything that the sign-off r
    * - LVS, IR drop, grid
      - pass
      - pass
+
+signoff-7
+---------
+
+signoff-7 was the sign-off step of rec-2's ``make signoff`` at commit 48c4beb (``signoff run -j 12``). Every check
+that reads the layout's netlist ended in error, because the netlist did not parse::
+
+    ERROR equiv        0 of 1 items passed, 59 s
+            error run: yosys exited with 1: .../layout/final.v:93047: ERROR: syntax error, unexpected TOK_CONS
+    ERROR rtl, structure, crossings, power, ir
+    PASS  design, size, bench (16 of 16), coverage (4 of 4)
+    OPEN  rebuilt      0 of 3 items passed
+
+Line 93047 is ``sg13g2_antennanp 5_2_diode_1_0 (.A(net31636));``, one of 215 diodes that the antenna rounds named
+after their stage. A name that starts with a digit is no Verilog identifier, and OpenROAD's netlist writer does not
+escape it. The scan shift simulation of the own checks failed on the same line. The run was stopped after 8 minutes,
+since the timing, layout and gate-level checks that remained would have read the same netlist; the final stage now
+gives such cells a prefix, and signoff-8 ran on the result (rec-3). The coverage check passed here with the bench's
+4-cycle bound (lines 100%, branches 99.5%).
