@@ -213,3 +213,19 @@ round ran to trim them. Register skew at the slow corner is 0.783 ns against 0.6
    * - pilot 0 and 1
      - 0.765 to 0.886
      - 1.072 and 1.073
+
+clock-8
+-------
+
+clock-8 is ``make clock-report`` on rec-3's final database with signoff-8's extracted SPEF for each corner (the
+same figures came from the hand-off SPEF). Every bank's lead is inside both bands, after the ECO round put three
+stages ahead of each accumulator leaf and two ahead of each pilot leaf::
+
+    macro clock lead: 0.759 to 0.794 ns over 10 SRAMs, band 0.7 to 0.9 ns at the slow corner
+    macro clock lead: 0.312 to 0.349 ns over 10 SRAMs, band 0.2 to 0.4 ns at the fast corner
+    PASS core_clk arrivals: insertion 2.026 / 2.214 / 3.038 ns (min / mean / max, 11065 registers), skew 1.012 ns;
+      at ports skew 0.305 ns over 219 registers
+
+The register tree's skew at the slow corner is 1.012 ns over all registers, against 0.589 ns on eco-4, with the
+latest register at 3.038 ns. The launch and capture latencies of the worst setup paths were not read in this pass,
+so it is not known how much of the setup miss the spread costs.

@@ -575,3 +575,48 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 0 routing, 96 antenna nets before the stop
      -
      - routing.rst
+   * - rec-2
+     - make signoff on a clean clone of 022ca51, restarted at 48c4beb from its global route; one ECO round
+     - -0.531 routed, +0.101 after the ECO's repair (estimates)
+     -
+     - -0.051 routed (fast)
+     - 0
+     - 0 routing, 4 antenna nets
+     - 2,756,416 in cells (63.3%)
+     - routing.rst
+   * - signoff-7
+     - sign-off step of rec-2; netlist checks in error on diode names, stopped after 8 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+   * - rec-3
+     - make at 4c21557 on a copy of rec-2's build: final views with renamed diodes, GDS, hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
+     - routing.rst
+   * - signoff-8
+     - full sign-off run on rec-3
+     - -0.673 (35 endpoints)
+     - -10.5
+     - -0.085 (fast, 6 endpoints)
+     -
+     - 4 antenna nets
+     - 2,756,416 in cells
+     - signoff.rst
+   * - clock-8
+     - clock report on rec-3 with signoff-8's parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst
