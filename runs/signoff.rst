@@ -415,3 +415,74 @@ escape it. The scan shift simulation of the own checks failed on the same line. 
 since the timing, layout and gate-level checks that remained would have read the same netlist; the final stage now
 gives such cells a prefix, and signoff-8 ran on the result (rec-3). The coverage check passed here with the bench's
 4-cycle bound (lines 100%, branches 99.5%).
+
+signoff-8
+---------
+
+``signoff run signoff/sfn_echo.toml -j 12`` on rec-3, the run of record's final views at commit c685de4, whose
+views/ hold rec-3's abstract and timing models. The tool's lines::
+
+    PASS  design, size, structure, bench (16 of 16), crossings, coverage (4 of 4), equiv (6 of 6), grid,
+          parasitics, corners, placement, gatesim (22 of 22), constrained, exceptions, macros, sdc, power,
+          mutants, routing, rtl, ir
+    FAIL  rebuilt      3 of 4 items passed: nothing fails under the pending row sfn_echo:rebuilt: remove the row
+    FAIL  clocks       22 of 23 items passed: nothing fails under the pending row sfn_echo:clocks: remove the row
+    FAIL  antenna      0 of 1 items passed: 4 nets break an antenna rule
+    OPEN  electrical   9 of 19 items passed
+    OPEN  slack        34 of 39 items passed
+SIGNOFF8_TAIL
+
+The rebuilt and clocks rows are removed, since nothing fails under them: the committed abstract and timing models
+equal the rebuilt ones, and no register clock pin is over its slew limit. The antenna nets now have a pending row.
+Setup improved from -1.286 ns (signoff-6, no ECO) to -0.673 ns, but the ECO's repair had read +0.101 ns on its
+estimates for the changed nets::
+
+    fail setup/func/slow_1p08V_125C: -0.67284 ns (at least 0), u_accumulator.copy_round_shift[12]$_DFF_PN0_/Q to
+      u_accumulator.copy_data[116]$_DFF_PN0_/D; 35 of 25287 endpoints miss, by 10.5 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.085359 ns (at least 0), u_accumulator.copy_shift[51]$_DFFE_PN0P_/Q to
+      u_accumulator.copy_round_shift[15]$_DFF_PN0_/D; 6 of 24303 endpoints miss
+    fail capacitance/func/slow_1p08V_125C: 6 pins over; worst u_accumulator.copy_round_shift[12]$_DFF_PN0_/Q 740.7 fF
+
+The copy pass's per-bank shift register drives the rounding of all 32 bits of its bank's copy word, and at 741 fF
+its one flop is both the worst setup start and the worst capacitance pin. The fix is a copy of the register per group
+of bits, or a buffer tree that the repair sees on the extracted wire; neither ran in this pass.
+
+.. list-table:: Sign-off by violation class
+   :header-rows: 1
+
+   * - Class
+     - signoff-5 (eco-4, earlier floorplan, two ECO rounds)
+     - signoff-6 (route-13, fence, no ECO)
+     - signoff-8 (rec-3, fence, one ECO round)
+   * - Setup WNS, slow (ns)
+     - -0.262, 23 endpoints
+     - -1.286, 52 endpoints
+     - -0.673, 35 endpoints
+   * - Hold WNS (ns)
+     - +0.022
+     - -0.017 fast, 2 endpoints
+     - -0.085 fast, 6 endpoints; -0.002 typical, 1
+   * - Slew, slow corner (pins over)
+     - 47
+     - 153
+     - 45
+   * - Capacitance, slow corner (pins over)
+     - 64
+     - 61
+     - 6
+   * - Register clock pins over 150 ps (typical)
+     - 26
+     - 1
+     - 0
+   * - Antenna nets
+     - 19
+     - 0
+     - 4
+   * - Routing violations
+     - 0
+     - 0
+     - 0
+   * - DRC markers
+     - 1 (TM1.b), NW.b1 listed
+     - 0
+     - SIGNOFF8_DRC
