@@ -620,3 +620,21 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - clock_tree.rst
+   * - own-7
+     - own checks on rec-2 beside its sign-off step (scan-sim failed on the netlist's diode names)
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+   * - own-8
+     - own checks on rec-3: scan-sim, targets-check, floorplan-check-routed, clock-report, xprop
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
