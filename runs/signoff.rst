@@ -432,6 +432,14 @@ views/ hold rec-3's abstract and timing models. The tool's lines::
     OPEN  slack        34 of 39 items passed
 SIGNOFF8_TAIL
 
+The project's own scripts ran beside it on rec-3 (own-8, ``make -k -j 3``, 12 minutes): scan-sim gave SCAN PASS on
+all 8 chains, floorplan-check-routed 35 passed on the database and on the DEF, targets-check 9 passed (no 2048x64 in
+netlist, DEF or GDS, placed utilization 0.6326), xprop PASS, and clock-report passed both corners (clock-8). On
+rec-2 (own-7) wells-check found no marker in the GDS, which the renaming leaves as it was, and withdrawn-check,
+xprop-bad, targets-check-bad, wells-check-bad and floorplan-check-routed-bad failed their spoiled inputs as they
+must. scan-sim failed there on the netlist's names, so scan-sim-bad did not run as it should, and neither it nor
+clock-report-bad ran on rec-3.
+
 The rebuilt and clocks rows are removed, since nothing fails under them: the committed abstract and timing models
 equal the rebuilt ones, and no register clock pin is over its slew limit. The antenna nets now have a pending row.
 Setup improved from -1.286 ns (signoff-6, no ECO) to -0.673 ns, but the ECO's repair had read +0.101 ns on its
