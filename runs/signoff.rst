@@ -430,7 +430,16 @@ views/ hold rec-3's abstract and timing models. The tool's lines::
     FAIL  antenna      0 of 1 items passed: 4 nets break an antenna rule
     OPEN  electrical   9 of 19 items passed
     OPEN  slack        34 of 39 items passed
-SIGNOFF8_TAIL
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  record       16 of 18 items passed: setup_slack_ns -0.67284, recorded as -1.2857; excepted_endpoints
+          29354, recorded as 29352
+    SIGNOFF FAIL sfn_echo (not signed off): 25 passed; failed: antenna, clocks, rebuilt, record; open: slack,
+          electrical; not applicable: lock, frozen, levels
+
+It took 41 minutes. The record check fails because the figures moved from signoff-6's, which runs/signoff.csv holds;
+the run did not record them, so the file stays as it is and the check has a pending row until a run of record
+records.
 
 The project's own scripts ran beside it on rec-3 (own-8, ``make -k -j 3``, 12 minutes): scan-sim gave SCAN PASS on
 all 8 chains, floorplan-check-routed 35 passed on the database and on the DEF, targets-check 9 passed (no 2048x64 in
@@ -493,4 +502,4 @@ of bits, or a buffer tree that the repair sees on the extracted wire; neither ra
    * - DRC markers
      - 1 (TM1.b), NW.b1 listed
      - 0
-     - SIGNOFF8_DRC
+     - 0
