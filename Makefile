@@ -39,7 +39,7 @@ OWN_CHECKS := xprop xprop-bad withdrawn-check floorplan-check floorplan-check-ro
 signoff: $(SFN_BUILD)/6_final.gds
 	status=0; \
 	$(MAKE) handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/sfn_echo || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/sfn_echo || status=1; \
 	$(MAKE) -k own-checks CLOCK_SPEF_SLOW=$(CURDIR)/build/signoff/sfn_echo/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(CURDIR)/build/signoff/sfn_echo/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status

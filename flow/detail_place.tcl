@@ -3,32 +3,6 @@ source $::env(SFN_ROOT)/flow/load.tcl
 read_db $build/3_2_stitch.odb
 read_constraints
 
-# COPY REGISTERS
-# The copy registers end the rounding logic, about 7 ns deep at the slow corner, and their only loads are the
-# residual banks' DIN pins in the south-east, a cycle of wire alone. Global placement drew them to the channel's east
-# end, up to 1360 um from their rounding logic, and that wire missed setup by 0.66 ns (cts-4). Each one stands beside
-# the gate that drives its D pin. A placement buffer between them moves along: left at the register's old place, it
-# kept a 171 fF wire on a weak rounding gate and -1.29 ns of setup on the extracted wires (signoff-6).
-set block [ord::get_db_block]
-set moved 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_accumulator\.copy_data\\\[} [$inst getName]] || ![is_register $inst]} {
-    continue
-  }
-  set chain [list $inst]
-  set driver [[[$inst findITerm D] getNet] getFirstOutput]
-  while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] &&
-         [[$driver getNet] getITermCount] == 2} {
-    lappend chain [$driver getInst]
-    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-  }
-  foreach cell $chain {
-    $cell setLocation {*}[[$driver getInst] getLocation]
-  }
-  incr moved
-}
-puts "copy registers: $moved moved beside their rounding logic"
-
 # DETAILED PLACEMENT
 join_channel
 detailed_placement

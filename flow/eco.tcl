@@ -288,7 +288,9 @@ puts "electrical: $drive_buffers drivers buffered, [dict size [electrical_violat
 # The setup margin covers the longer routes of the changed nets; the placement estimate of the nets that cross a
 # macro can read a third of their extracted capacitance.
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.02
+# The round's hold repair read +0.021 ns at the fast corner and sign-off -0.085 ns after its reroute, on a path whose
+# capture clock runs round a bank (signoff-8), so the margin is 0.05 ns.
+repair_timing -hold -hold_margin 0.05
 report_slack "repaired"
 
 # ANTENNA DIODES
@@ -392,7 +394,7 @@ detailed_route {*}$route_arguments
 # The round's route is written before the antenna rounds. If they stop on an error, that route stands, and its
 # first report names the pins that the next round gives diodes.
 write_db $build/${round}_eco.odb
-if {[catch {repair_routed_antennas ${round}_eco $route_arguments 2} message]} {
+if {[catch {repair_routed_antennas ${round}_eco $route_arguments 3} message]} {
   puts "antennas: the antenna rounds stopped, and the route before them stands: $message"
   file copy -force $build/${round}_eco_antennas_1.rpt $build/${round}_eco_antennas.rpt
 } else {

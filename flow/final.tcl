@@ -13,8 +13,8 @@ if {![design_is_routed]} {
 }
 
 # NAMES
-# The antenna rounds name their diodes after the stage (5_2_diode_1_0), which is no Verilog identifier, so the netlist
-# did not parse in sign-off (signoff-7). Such cells take a prefix before the views are written.
+# A cell name that starts with a digit is no Verilog identifier, and the netlist with such diodes did not parse in
+# sign-off (signoff-7). The antenna rounds now name their diodes with a prefix; any such cell left takes one here.
 set renamed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^[0-9]} [$inst getName]]} {

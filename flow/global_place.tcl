@@ -134,6 +134,37 @@ if {$far_loads} {
   error "bist read-out: $far_loads loads outside the channel left on the read registers"
 }
 
+# BIST INPUTS
+# The memory test inputs come from the south edge, and the accumulator banks' pins face the channel, so their wires
+# reach the pins only round a bank: up to 2.2 mm, and 1.0 ns of slew at the slow corner against the banks' 0.595 ns
+# (signoff-8). Each of those pins gets a buffer beside it in the channel, and the long wire then ends on a buffer
+# input, whose limit is 2.5 ns. Banks 0 and 2, and 1 and 3, face each other across the channel.
+set accumulator_banks [dict get [find_memories] accumulator]
+set bist_inputs 0
+foreach {bank facing} {0 2 1 3 2 0 3 1} {
+  set inst [dict get $accumulator_banks $bank]
+  set toward [expr {[[[dict get $accumulator_banks $facing] getBBox] yMin] > [[$inst getBBox] yMin] ? 1 : -1}]
+  foreach pin [$inst getITerms] {
+    set name [[$pin getMTerm] getName]
+    if {![string match A_BIST_* $name] || $name eq "A_BIST_CLK" || ![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$pin getAvgXY] - x y
+    set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron + 4.0 * $toward}]]
+    set net [get_nets [[$pin getNet] getName]]
+    set load [lmap other [get_pins -of_objects $net] {expr {[sta::sta_to_db_pin $other] eq $pin ? $other : [continue]}}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $load -location $location \
+      -buffer_name bist_input_buffer_ -net_name bist_input_net_
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    if {![string match bist_input_buffer_* [$buffer getName]]} {
+      error "bist inputs: no buffer inserted before $name of accumulator bank $bank"
+    }
+    $group addInst $buffer
+    incr bist_inputs
+  }
+}
+puts "bist inputs: $bist_inputs pins of the accumulator banks buffered in the channel"
+
 # DESIGN REPAIR
 # Synthesis leaves one tie cell for each constant, loaded with every tied SRAM mask pin: each load gets its own.
 repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]

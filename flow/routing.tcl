@@ -144,7 +144,7 @@ proc repair_routed_antennas {stage route_arguments rounds} {
     # reach a moved pin from the old guides (DRT-0206, rec-2).
     global_route -start_incremental
     set before [net_pins]
-    insert_diodes $::build/${stage}_antennas_$round.rpt ${stage}_diode_$round
+    insert_diodes $::build/${stage}_antennas_$round.rpt diode_${stage}_$round
     join_channel_edge [[ord::get_db_block] findRegion accumulator_channel]
     join_channel
     detailed_placement

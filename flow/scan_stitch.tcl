@@ -52,6 +52,33 @@ proc u_chain {flops band} {
   return [concat [serpentine $west $band 1] [serpentine $east $band 0]]
 }
 
+# COPY REGISTERS
+# The copy registers end the rounding logic, about 7 ns deep at the slow corner, and their only loads are the
+# residual banks' DIN pins in the south-east, a cycle of wire alone. Global placement drew them to the channel's east
+# end, up to 1360 um from their rounding logic, and that wire missed setup by 0.66 ns (cts-4). Each one stands beside
+# the gate that drives its D pin. A placement buffer between them moves along: left at the register's old place, it
+# kept a 171 fF wire on a weak rounding gate and -1.29 ns of setup on the extracted wires (signoff-6). They move before
+# the chains are stitched, since the stitch orders flops by place: moved after it, they left scan hops of up to
+# 1,150 um on the read and copy registers, and copy_round_shift[12] drove 741 fF into the worst setup path (signoff-8).
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_accumulator\.copy_data\\\[} [$inst getName]] || ![is_register $inst]} {
+    continue
+  }
+  set chain [list $inst]
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] &&
+         [[$driver getNet] getITermCount] == 2} {
+    lappend chain [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  foreach cell $chain {
+    $cell setLocation {*}[[$driver getInst] getLocation]
+  }
+  incr moved
+}
+puts "copy registers: $moved moved beside their rounding logic"
+
 # SCAN FLOPS BY DOMAIN
 # The chains follow the functional clocks. Every scan flop must belong to exactly one of them.
 set domain_of [dict create]
