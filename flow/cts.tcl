@@ -115,6 +115,73 @@ foreach net [$block getNets] {
 }
 puts "clock leaves: $moved buffers moved to their sinks, $crossing nets still cross a macro"
 
+# REGISTERS ON BRANCH NETS ACROSS A MACRO
+# A register can hang on a branch net that runs round a bank to the leaf buffers beyond it, and its clock pin then
+# ends a detour (copy_round_shift[14] of rec-3). The ECO buffered such pins to clear the clock slew limit, and the new
+# route that this forced on the branch net made a leaf behind it 0.33 ns later (bist_read_data[96] launched at 3.18 ns
+# in signoff-8, against 2.85 ns on the routed wires before the ECO). Such registers get a leaf buffer of their own at
+# their centre, so that the ECO has no branch net to change.
+proc across_macro {iterm driver_x driver_y macros} {
+  lassign [$iterm getAvgXY] - x y
+  foreach box $macros {
+    lassign $box x1 y1 x2 y2
+    if {min($x, $driver_x) < $x2 && max($x, $driver_x) > $x1 && min($y, $driver_y) < $y2 && max($y, $driver_y) > $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set branch_registers {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set buffers 0
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      incr buffers
+    } elseif {[is_register $inst] && [across_macro $iterm $driver_x $driver_y $macros]} {
+      lappend far $iterm
+    }
+  }
+  if {$buffers && [llength $far]} {
+    lappend branch_registers [list $net $far]
+  }
+}
+foreach item $branch_registers {
+  lassign $item net far
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set location [list [expr {double($sum_x) / [llength $far] / $micron}] [expr {double($sum_y) / [llength $far] / $micron}]]
+  set loads [lmap pin [get_pins -of_objects [get_nets [$net getName]]] {
+    expr {[sta::sta_to_db_pin $pin] in $far ? $pin : [continue]}
+  }]
+  set arguments [list -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location -buffer_name clock_branch_leaf_ \
+    -net_name clock_branch_leaf_net_]
+  if {[llength $loads] > 1} {
+    lappend arguments -net [get_nets [$net getName]]
+  }
+  insert_buffer {*}$arguments
+  set leaf_net [[lindex $far 0] getNet]
+  if {$leaf_net eq $net} {
+    error "clock leaves: no buffer inserted on [$net getName]"
+  }
+  $leaf_net setSigType CLOCK
+}
+puts "clock leaves: [llength $branch_registers] branch nets gave their registers across a macro a leaf buffer"
+
 # LEGALIZATION
 estimate_parasitics -placement
 join_channel
