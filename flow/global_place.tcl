@@ -140,6 +140,7 @@ if {$far_loads} {
 # (signoff-8). Each of those pins gets a buffer beside it in the channel, and the long wire then ends on a buffer
 # input, whose limit is 2.5 ns. Banks 0 and 2, and 1 and 3, face each other across the channel.
 set accumulator_banks [dict get [find_memories] accumulator]
+set channel [lindex [[$block findRegion accumulator_channel] getBoundaries] 0]
 set bist_inputs 0
 foreach {bank facing} {0 2 1 3 2 0 3 1} {
   set inst [dict get $accumulator_banks $bank]
@@ -149,8 +150,12 @@ foreach {bank facing} {0 2 1 3 2 0 3 1} {
     if {![string match A_BIST_* $name] || $name eq "A_BIST_CLK" || ![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
       continue
     }
+    # The buffer stands inside the channel's fence, whose ends are set back from the banks' sides (rec-4 stopped on
+    # a buffer beyond the east end, DPL-0017).
     lassign [$pin getAvgXY] - x y
-    set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron + 4.0 * $toward}]]
+    set x [expr {min(max($x, [$channel xMin] + 2 * $micron), [$channel xMax] - 10 * $micron)}]
+    set y [expr {min(max($y + 4 * $toward * $micron, [$channel yMin] + $micron), [$channel yMax] - 6 * $micron)}]
+    set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
     set net [get_nets [[$pin getNet] getName]]
     set load [lmap other [get_pins -of_objects $net] {expr {[sta::sta_to_db_pin $other] eq $pin ? $other : [continue]}}]
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $load -location $location \
