@@ -738,3 +738,48 @@ The final stage then wrote a netlist that no Verilog reader takes, since the ant
 the stage (``sg13g2_antennanp 5_2_diode_1_0``), and signoff-7's netlist checks ended in error (runs/signoff.rst).
 flow/final.tcl now gives such cells a prefix before the views are written (commit 4c21557), and rec-3 redid the final
 stage and the hand-off views on a copy of rec-2's build with that change.
+
+probe-9: what set signoff-8's misses
+------------------------------------
+
+probe-9 read rec-3's stage databases, the routed DEF and signoff-8's parasitics with short OpenROAD sessions of one
+thread each. It found three causes, each fixed in the flow for rec-4.
+
+**Scan hops.** The worst setup path started at ``copy_round_shift[12]``, whose output net carried 3,965 um of wire
+(1,911 on Metal5, 1,185 on Metal3, 703 on Metal4) and 741 fF, with a slew of 2.29 ns. Its far load was the scan input
+of ``copy_data[75]``, the next flop of its chain. The stitch had put the two side by side at (1527, 1415) and
+(1520, 1413) um, and detailed placement then moved ``copy_data[75]`` to (644, 1421) um beside its rounding gate. The
+chains of the routed design held 40 hops over 600 um and 36 of 300 to 600 um, against 6 and 9 right after the stitch
+(those are the scan-in wires from the south edge). 29 of the long hops start at copy registers and 10 at accumulator
+read registers, so the hops loaded the datapath's own start points::
+
+    hops: <100 11693 100-300 92 300-600 9 >600 6          (3_2_stitch)
+    hops: <100 11620 100-300 104 >600 40 300-600 36       (5_2_route)
+
+The copy registers now move before the stitch (flow/scan_stitch.tcl), so that the chains follow their final places.
+
+**BIST inputs of the accumulator banks.** The 45 slew misses at the slow corner were on the accumulator banks'
+A_BIST_DIN, A_BIST_BM and A_BIST_ADDR pins. The worst, bank 2's A_BIST_DIN[35], hangs on a net of 2,213 um (1,097 on
+Metal5, 548 on Metal4, 498 on Metal3) from a buffer south of the lower bank row, with 381 fF and 1.78 kOhm of wire
+resistance, and none of it on TopMetal1: the wire goes round the bank to reach the pins, which face the channel.
+Global placement now puts a buffer beside each of the 564 BIST input pins of the four banks, inside the channel's
+fence, so that the long wire ends on a buffer input (limit 2.5 ns) and each bank pin sees a few micrometres of wire.
+
+**A clock branch rerouted by the ECO.** The next setup miss, ``bist_read_data[96]`` to ``write_data[63]`` at
+-0.322 ns, read +0.113 ns on the ECO's own input (the routed database with its extraction). Its launch clock rose from
+2.847 ns to 3.178 ns between the two. The leaf buffer ``clkbuf_leaf_417`` hangs on the repeater net ``net36366``,
+which runs from south of bank 3 round the bank into the channel, and the ECO's clock slew step had put a buffer ahead
+of ``copy_round_shift[14]``, a register on that same branch net. The changed net was routed anew, its capacitance
+rose from 0.337 to 0.477 pF, and the leaf's delay from 0.384 to 0.714 ns::
+
+    before the ECO  wire36366/X  0.337 pF  clkbuf_leaf_417_core_clk_regs/X  0.384  2.846
+    signoff-8       wire36366/X  0.477 pF  clkbuf_leaf_417_core_clk_regs/X  0.714  3.177
+
+The clock tree stage now gives every register that hangs on a branch net across a macro a leaf buffer of its own
+(seven nets in rec-3's tree), so that the ECO has no branch net to buffer. The same detours are also where signoff-8's
+hold miss came from: ``copy_round_shift[15]`` is clocked through ``net36366`` too, and its capture clock at the fast
+corner arrives 0.48 ns after the branch. The ECO's hold margin is now 0.05 ns against 0.02.
+
+What was not changed: the clock branch nets that cross the lower bank row still detour round the banks rather than
+cross them on TopMetal1, and clock skew at the slow corner stays near 1 ns over all registers (clock-8). Neither the
+router's layer choice nor the tree's topology was changed in this pass.
