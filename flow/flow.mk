@@ -24,7 +24,7 @@ floorplan: $(SFN_BUILD)/2_4_grid.odb
 place: $(SFN_BUILD)/3_3_detail.odb
 cts: $(SFN_BUILD)/4_3_repair.odb
 route: $(SFN_BUILD)/5_2_route.odb
-eco: $(SFN_BUILD)/5_3_eco.odb
+eco: $(SFN_BUILD)/5_4_eco.odb
 final: $(SFN_BUILD)/6_final.gds
 
 # INPUT CONTENT
@@ -109,9 +109,10 @@ $(SFN_BUILD)/5_2_route.odb: $(SFN_BUILD)/5_1_grt.odb $(SFN_BUILD)/inputs/detail_
 	$(STAGE_TIME) openroad -no_init -threads $(ROUTE_CORES) -exit -log $(SFN_BUILD)/5_2_route.log $(SFN_ROOT)/flow/detail_route.tcl
 
 # The last misses on the routed wires are repaired by a scripted ECO, each round on the database before it:
-# extraction in a session of its own, then repair and routing of the changed nets only. The flow runs one round,
-# since a round on the fenced floorplan takes about 40 minutes with its antenna rounds and the first took setup from
-# -1.286 to -0.162 ns on its estimates (eco-6). The second round stays available with FINAL_FROM=5_4_eco.
+# extraction in a session of its own, then repair and routing of the changed nets only. The flow runs two rounds.
+# The first left one setup path (-0.159 ns), one SRAM data input's hold (-0.012 ns at the fast corner), 4 slew and 3
+# capacitance pins at sign-off (rec-4), since it repairs the nets that it changes on their estimates, and its own new
+# macro clock stages among them; the second repairs them on the first round's routed wires.
 $(SFN_BUILD)/5_3_extract_slow.spef $(SFN_BUILD)/5_3_extract_fast.spef &: $(SFN_BUILD)/5_2_route.odb $(SFN_BUILD)/inputs/extract.sha
 	ECO_ROUND=5_3 ECO_FROM=5_2_route $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/5_3_extract.log $(SFN_ROOT)/flow/extract.tcl
 
@@ -134,9 +135,9 @@ datapath-report:
 	REPORT_STAGE=$(REPORT_STAGE) $(OPENROAD) -log $(SFN_BUILD)/datapath_$(REPORT_STAGE).log $(SFN_ROOT)/flow/datapath_report.tcl
 
 # FINAL VIEWS
-# The final views come from the ECO round. FINAL_FROM names another routed database (5_4_eco, 5_2_route) for a run
-# that takes a second round or whose round did not converge; such a run names it in its record.
-FINAL_FROM ?= 5_3_eco
+# The final views come from the second ECO round. FINAL_FROM names another routed database (5_3_eco, 5_2_route) for
+# a run whose round did not converge; such a run names it in its record.
+FINAL_FROM ?= 5_4_eco
 export FINAL_FROM
 $(SFN_BUILD)/6_final.odb $(SFN_BUILD)/6_final.def $(SFN_BUILD)/6_final.v &: $(SFN_BUILD)/$(FINAL_FROM).odb $(SFN_BUILD)/inputs/final.sha
 	QT_QPA_PLATFORM=offscreen $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/6_final.log $(SFN_ROOT)/flow/final.tcl
