@@ -783,3 +783,86 @@ corner arrives 0.48 ns after the branch. The ECO's hold margin is now 0.05 ns ag
 What was not changed: the clock branch nets that cross the lower bank row still detour round the banks rather than
 cross them on TopMetal1, and clock skew at the slow corner stays near 1 ns over all registers (clock-8). Neither the
 router's layer choice nor the tree's topology was changed in this pass.
+
+rec-4: the clean rebuild with probe-9's fixes
+---------------------------------------------
+
+rec-4 is ``make signoff`` on a fresh clone of main at f7bb50a, started at 15:16 with the pinned thread counts, in a
+build folder that started empty. Its first attempt stopped in detailed placement on a BIST input buffer beyond the
+channel fence's east end (``[ERROR DPL-0017] cannot place instance bist_input_buffer_33422``). The buffers are now
+kept inside the fence, and the clock tree stage also gained the leaf buffers for registers on branch nets (probe-9).
+The clone was fast-forwarded to 2a2e5e8 and make started again at 15:35: it redid global placement and everything
+after it, and took synthesis, floorplan, macros, scan insertion and the grid from the first attempt, whose inputs
+hash as before.
+
+.. list-table:: rec-4 stage times (6 threads; detailed routing 14, ECO 11)
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - Synthesis, floorplan, macros, scan, grid
+     - 3.4
+   * - Global placement, stitch, detailed placement
+     - 15.4
+   * - Clock trees, macro clock, repair
+     - 12.0
+   * - Global route with repair
+     - 9.3
+   * - Detailed route with two antenna rounds
+     - 70.8
+   * - Extraction and one ECO round with three antenna rounds
+     - 66.4
+   * - Final views and GDS
+     - 1.8
+   * - Hand-off views, sign-off run (signoff-9), own checks
+     - about 12, 40 and 35
+
+The new steps did what they were written for::
+
+    bist inputs: 564 pins of the accumulator banks buffered in the channel
+    copy registers: 128 moved beside their rounding logic
+    clock leaves: 10 branch nets gave their registers across a macro a leaf buffer
+
+Global routing had no overflow, and the repairs on the global routes read, at the slow corner, +0.104 ns of setup
+(rec-2: +0.082 ns) and 0.043 ns of hold; the fast corner read -0.086 ns of hold after the antenna repair's last
+legalization. Detailed routing converged from 34,826 violations to 0, and its two antenna rounds took 69 nets to 13
+and then 5. The extraction read -0.429 ns of setup and -0.117 / -0.081 ns of hold (slow / fast); the worst path ran
+from ``bist_read_data[224]`` through the buffer ``place32511`` (sg13g2_buf_1, 261 fF, 1.64 ns of slew) and the
+copy rounding to ``copy_data[126]``.
+
+.. list-table:: rec-4 ECO round 5_3
+   :header-rows: 1
+
+   * - Step
+     - Slow setup (ns)
+     - Hold (ns)
+     - Notes
+   * - Routed, extracted
+     - -0.429
+     - -0.117 slow, -0.081 fast
+     -
+   * - Macro clock leads
+     -
+     -
+     - one stage ahead of the accumulator and pilot leaves in each of three passes; branch means then 0.834,
+       0.849 and 0.853 ns
+   * - Electrical repair
+     -
+     -
+     - 130 slew and 189 capacitance pins, 220 buffers in 277 nets, 46 resized, 11 drivers buffered; no register
+       clock pin needed a buffer
+   * - Setup and hold repair (estimates on changed nets)
+     - +0.109
+     - +0.078 slow, +0.050 fast
+     - 2 buffers, 9 resized, 97 hold buffers
+   * - Route of 846 changed nets
+     -
+     -
+     - 7,372 violations in the first pass, 0 after the fifth
+   * - Antenna rounds
+     -
+     -
+     - 46 nets, 60 diodes; 7 nets, 8 diodes; 0 nets at the end of the stage
+
+The final stage renamed no cell (the diodes now carry a prefix). rec-4 has 89,091 cells placed and 94,163 routed,
+328 of them antenna diodes, without fill. Its sign-off run is signoff-9 (runs/signoff.rst).

@@ -638,3 +638,31 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - signoff.rst
+   * - probe-9
+     - short sessions on rec-3's databases, routed DEF and signoff-8's parasitics: scan hops, BIST input wires, clock
+       branch rerouted by the ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     - routing.rst
+   * - rec-4
+     - make signoff on a clean clone of f7bb50a, restarted at 2a2e5e8 from global placement; one ECO round
+     - +0.104 at global route; -0.429 routed, +0.109 after the ECO's repair (estimates)
+     -
+     - -0.086 at global route (fast), -0.081 routed (fast)
+     - 0
+     - 0 routing, 0 antenna nets
+     - 2,757,092 in cells (63.3%)
+     - routing.rst
+   * - signoff-9
+     - sign-off step of rec-4 (``--record``)
+     - -0.159 (1 endpoint)
+     - -0.159
+     - -0.012 (fast, 1 endpoint)
+     -
+     - 0 DRC markers, 0 antenna nets
+     - 1,678,364 in cells
+     - signoff.rst

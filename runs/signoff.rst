@@ -503,3 +503,72 @@ of bits, or a buffer tree that the repair sees on the extracted wire; neither ra
      - 1 (TM1.b), NW.b1 listed
      - 0
      - 0
+
+signoff-9
+---------
+
+``make signoff`` ran ``signoff run signoff/sfn_echo.toml -j 12 --record`` as its sign-off step on rec-4 (commit
+2a2e5e8), in 40 minutes. The tool's lines::
+
+    PASS  design, size, structure, bench (16 of 16), crossings, equiv (6 of 6), coverage (4 of 4), placement, grid,
+          parasitics, corners, gatesim (22 of 22), macros, exceptions, constrained, clocks (22 of 22), sdc, power,
+          routing, mutants, rtl, ir, lvs (11 of 11), drc (3 of 3), goals, faults (3 of 3)
+    FAIL  rebuilt      1 of 3 items passed
+    FAIL  antenna      1 of 2 items passed: nothing fails under the pending row sfn_echo:antenna: remove the row
+    OPEN  electrical   15 of 19 items passed
+    OPEN  slack        34 of 39 items passed
+    FAIL  record       0 of 1 items passed: nothing fails under the pending row sfn_echo:record: remove the row
+    SIGNOFF FAIL sfn_echo (not signed off): 26 passed; failed: antenna, rebuilt, record; open: slack, electrical
+
+The three failures are bookkeeping. No net is over the antenna ratio, and the record check wrote the run's figures
+to runs/signoff.csv (``--record``), so both pending rows are removed. The rebuilt check finds the abstract equal and
+1,383 and 1,500 entries of the fast and slow timing models changed, since views/ hold rec-3's; the views of the run
+that closes are committed after it, and a row says so until then. What stays open::
+
+    fail setup/func/slow_1p08V_125C: -0.15935 ns (at least 0), u_accumulator.bist_read_data[137]$_DFF_PN0_/Q to
+      u_accumulator.copy_data[78]$_DFF_PN0_/D; 1 of 25287 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.012212 ns (at least 0), u_accumulator.write_data[61]$_DFF_PN0_/Q to
+      u_accumulator.g_bank[0].u_bank.u_macro/A_DIN[61]; 1 of 24303 endpoints miss
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst wire37761/A 2.713 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst place32555/X 332.4 fF (at most 300)
+
+The setup path is one read register whose output buffer, ``place32555`` (sg13g2_buf_1), drives 332 fF at 2.10 ns of
+slew; it is also the worst capacitance pin. The hold miss is an SRAM data input: the bank's hold time at the fast
+corner is 0.350 ns and its clock leads the register by 0.237 ns, so the write register's 0.151 ns falls 0.012 ns short.
+The ECO round had read +0.050 ns of hold at the fast corner on its estimates, with three new delay stages of its own on
+the accumulator banks' clock branch among the estimated nets. Both are what a second round on the routed wires repairs,
+and the flow now runs one (rec-5).
+
+.. list-table:: Sign-off by violation class
+   :header-rows: 1
+
+   * - Class
+     - signoff-8 (rec-3, one ECO round)
+     - signoff-9 (rec-4, one ECO round)
+   * - Setup WNS, slow (ns)
+     - -0.673, 35 endpoints
+     - -0.159, 1 endpoint
+   * - Hold WNS (ns)
+     - -0.085 fast, 6 endpoints; -0.002 typical, 1
+     - -0.012 fast, -0.011 typical, 1 endpoint
+   * - Slew, slow corner (pins over)
+     - 45
+     - 4
+   * - Capacitance, slow corner (pins over)
+     - 6
+     - 3
+   * - Slew and capacitance, typical and fast corners
+     - 33 slew pins
+     - 0
+   * - Register clock pins over 150 ps (typical)
+     - 0
+     - 0
+   * - Antenna nets
+     - 4
+     - 0
+   * - Routing violations
+     - 0
+     - 0
+   * - DRC markers
+     - 0
+     - 0
