@@ -666,3 +666,30 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 0 DRC markers, 0 antenna nets
      - 1,678,364 in cells
      - signoff.rst
+   * - own-9
+     - own-check step of make signoff on rec-4
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+   * - rebuilt-9
+     - ``signoff run --only rebuilt`` on rec-4 with its views committed: 3 of 3 pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+   * - readback-2
+     - rec-4's views read into an integrator's top in OpenROAD and OpenSTA, against the block's own timing
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst

@@ -572,3 +572,41 @@ and the flow now runs one (rec-5).
    * - DRC markers
      - 0
      - 0
+
+The project's own checks ran as ``make signoff``'s own-check step on rec-4 (own-9), on signoff-9's parasitics where
+they need them:
+
+.. list-table:: own-9
+   :header-rows: 1
+
+   * - Check
+     - Result on rec-4
+     - Its spoiled input
+   * - xprop
+     - XPROP PASS
+     - both mutants fail (an AHB state and an interrupt enable without reset)
+   * - withdrawn-check
+     - 5 passed, 0 failed
+     - fails without the memory list's filter
+   * - floorplan-check-routed
+     - 35 passed, 0 failed, on the routed database and on the DEF
+     - swapped scan inputs, a scan enable from test_mode, a chain ending on a synchroniser stage, a chain off its
+       clock and a bank a row below the top edge each fail
+   * - clock-report
+     - 18 and 18 passed (slow, fast); core_clk skew 0.714 and 0.337 ns, macro clock lead 0.792 to 0.856 and 0.324
+       to 0.387 ns
+     - a design without its tree and a late macro clock (-0.490 ns lead) fail
+   * - targets-check
+     - 9 passed, 0 failed; placed utilization 0.6328, no 2048x64 in netlist, DEF or GDS
+     - the withdrawn macro fails in the DEF, the netlist and the GDS
+   * - scan-sim
+     - SCAN PASS on 8 chains, 0 mismatches, 492 s
+     - two swapped chains fail both the link and the shift check
+
+With rec-4's timing models copied into views/ (the abstract was already equal), ``signoff run signoff/sfn_echo.toml
+--only rebuilt`` on rec-4's build passes (rebuilt-9)::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+            pass views/sfn_echo.lef: equals build/sfn_echo/handoff/sfn_echo.lef
+            pass views/sfn_echo_fast.lib: 0 entries differ from build/sfn_echo/handoff/sfn_echo_fast.lib
+            pass views/sfn_echo_slow.lib: 0 entries differ from build/sfn_echo/handoff/sfn_echo_slow.lib
