@@ -3,20 +3,24 @@ Integration notes
 
 sfn_echo is one flat hard block with ten SRAM macros inside. The chip places it once, feeds it three asynchronous
 clocks and three resets, and connects it to the FFT on the west edge and to the fabric, the memory test controller
-and the scan controller on the south edge. The figures below are from the full sign-off run signoff-5 on the routed
-layout eco-4, or were measured on that run's copy of the eco-4 database, netlist and timing reports, as each table
-says. signoff-5 ends SIGNOFF OPEN, so the block is not signed off. Inside the block setup misses by 0.262 ns at the
-slow corner, while every port path meets its budget at every corner and hold is met everywhere.
+and the scan controller on the south edge. The figures below are from signoff-9, the full sign-off run on the run of
+record rec-4 (``make signoff`` from a clean clone at commit 2a2e5e8), or were measured on that run's copy of the
+rec-4 database, netlist and timing reports, as each table says. signoff-9 ends SIGNOFF FAIL, so the block is not
+signed off. Inside the block one setup path misses by 0.159 ns at the slow corner, one SRAM data input misses hold by
+0.012 ns at the fast corner and 0.011 ns at the typical corner, and 4 slew and 3 capacitance pins are over their
+limits at the slow corner. Every port path meets its budget at every corner. The antenna and record checks failed
+only on stale pending rows, and the rebuilt check on the hand-off views that rec-4's have since replaced (see
+Hand-off views).
 
 Outline and pins
 ----------------
 
-The die is 2477.76 x 1772.82 um and the core 2468.16 x 1765.26 um (signoff-5). Signal pins sit on the south and west
+The die is 2477.76 x 1772.82 um and the core 2468.16 x 1765.26 um (signoff-9). Signal pins sit on the south and west
 edges only. South pins are Metal2 rectangles 0.20 um wide and 0.72 um deep, west pins are Metal3 rectangles 0.72 um
-deep and 0.20 um wide. South pins stand at least 1.92 um apart and west pins 1.68 um (DEF of eco-4, 318 south and 55
-west signal pins, and two supply pins).
+deep and 0.20 um wide. South pins stand at least 1.92 um apart and west pins 1.68 um (rec-4 database, 318 south and
+55 west signal pins, and two supply pins).
 
-.. list-table:: Pin placement, eco-4
+.. list-table:: Pin placement, rec-4
    :header-rows: 1
 
    * - Ports
@@ -28,27 +32,28 @@ west signal pins, and two supply pins).
      - 53
      - west
      - Metal3
-     - y 537.60 to 624.96
+     - y 546.00 to 633.36
    * - fe_clk, fe_rst_n
      - 2
      - west
      - Metal3
-     - y 626.64 and 535.92
+     - y 663.60 and 635.04
    * - ahb_*, irq
      - 87
      - south
      - Metal2
-     - x 981.12 to 1495.68, except ahb_haddr[1:0] and ahb_htrans[0] (unread) at x 15.36 to 19.20
+     - x 1023.36 to 1499.52 (irq at 1023.36, ahb_haddr[10] at 1171.20, the other 82 from 1288.32), except
+       ahb_haddr[1:0] and ahb_htrans[0] (unread) at x 30.72 to 34.56
    * - hclk, hresetn
      - 2
      - south
      - Metal2
-     - x 994.56 and 990.72
+     - x 1027.20 and 1025.28
    * - bist_*
      - 209
      - south
      - Metal2
-     - x 303.36 to 1499.52, most of them above x 1029
+     - x 72.96 to 1459.20, 162 of them above x 1029
    * - core_clk
      - 1
      - south
@@ -58,12 +63,12 @@ west signal pins, and two supply pins).
      - 3
      - south
      - Metal2
-     - x 203.52, 222.72 and 161.28
+     - x 685.44, 689.28 and 783.36
    * - scan_in[7:0], scan_out[7:0]
      - 16
      - south
      - Metal2
-     - x 21.12 to 34.56 and 88.32 to 101.76
+     - x 36.48 to 49.92 and 15.36 to 28.80
 
 Keep-out
 --------
@@ -72,11 +77,11 @@ The 250 um square at the north-east corner of the core (x 2222.96 to 2472.96 um,
 reserved for the chip's process monitor. It carries a hard placement blockage and routing obstructions on Metal1 to
 TopMetal1, and no row enters it. The die edge lies 4.80 um further east and 3.78 um further north.
 
-We counted what the eco-4 database holds in the square and on out to the die corner. As a control, the same count on
-the 250 um square at the south-west corner of the core finds 15,821 instances, 67 rows, 1,484 supply shapes and
-2,648 signal wire segments, so the query does see what is there.
+We counted what the rec-4 database holds in the square and on out to the die corner. As a control, the same count on
+the 250 um square at the south-west corner of the core finds 11,425 instances, 67 rows, 1,484 supply shapes and
+11,237 signal wire segments, so the query does see what is there.
 
-.. list-table:: Keep-out contents, eco-4 database
+.. list-table:: Keep-out contents, rec-4 database
    :header-rows: 1
 
    * - Item
@@ -93,7 +98,7 @@ TopMetal2 above the square is the chip's to use or leave.
 Supplies, IR drop and power
 ---------------------------
 
-The block routes signals on Metal2 to TopMetal1 and has nothing on TopMetal2 (signoff-5 routing check, 0 um of
+The block routes signals on Metal2 to TopMetal1 and has nothing on TopMetal2 (signoff-9 routing check, 0 um of
 TopMetal2). Its supply pins are its vertical TopMetal1 straps, 2.2 um wide at a 75.6 um pitch per net, with VDD and VSS
 alternating 37.8 um apart. VDD has 32 straps and VSS 33, each over the full height of the die except the three of
 each net that stop short of the keep-out. TopMetal2 is left to the chip, whose grid connects to the straps from above.
@@ -104,7 +109,7 @@ limit. At 1.20 V that share is 36 mV. The chip's grid must bring the supply to t
 own budget less that share. We recommend budgeting against the 3% share rather than the measured drop, which belongs
 to this layout.
 
-.. list-table:: Static IR drop at the workload power, signoff-5 (typical corner, ideal supplies at the TopMetal1 pins)
+.. list-table:: Static IR drop at the workload power, signoff-9 (typical corner, ideal supplies at the TopMetal1 pins)
    :header-rows: 1
 
    * - Net
@@ -114,31 +119,31 @@ to this layout.
      - Worst place
    * - VDD
      - 93
-     - 2.19 mV (0.183%)
-     - 6% of 36 mV
-     - clkbuf_6_28_0_core_clk_regs at (706.80, 1179.87) um, just below accumulator bank 2
+     - 1.41 mV (0.118%)
+     - 4% of 36 mV
+     - clkbuf_8_175__f_core_clk_regs at (2466.96, 522.147) um, at the east edge of the core
    * - VSS
      - 96
-     - 1.67 mV (0.139%)
-     - 5% of 36 mV
-     - clkbuf_8_115__f_core_clk_regs at (734.64, 1182.75) um
+     - 1.59 mV (0.132%)
+     - 4% of 36 mV
+     - clkbuf_6_52_0_core_clk_regs at (1642.32, 1198.65) um, just below accumulator bank 3
 
 The drop was computed at the power below, on the bench's workload run in the functional mode at the typical corner
 (1.20 V, 25 C). Activity came from a run without cell delays, so glitch power is not included.
 
-.. list-table:: Power at the workload, signoff-5
+.. list-table:: Power at the workload, signoff-9
    :header-rows: 1
 
    * - Figure
      - Value
    * - total
-     - 104.7 mW (about 87.3 mA at 1.20 V)
+     - 105.6 mW (about 88.0 mA at 1.20 V)
    * - internal, switching, leakage
-     - 79.9, 24.8, 0.026 mW
+     - 80.3, 25.2, 0.027 mW
    * - clock network, sequential, combinational, SRAM macros
-     - 52.6, 42.9, 8.3, 0.97 mW
+     - 52.56, 42.89, 9.15, 0.97 mW
    * - workload length and energy
-     - 6.116 ms, 640.6 uJ
+     - 6.116 ms, 645.6 uJ
 
 Clocks
 ------
@@ -146,7 +151,7 @@ Clocks
 The three functional clocks are asynchronous to each other and must not be related by the chip. In scan shift all
 three run at 25 MHz.
 
-.. list-table:: Clock pins, signoff-5
+.. list-table:: Clock pins, signoff-9
    :header-rows: 1
 
    * - Clock
@@ -157,27 +162,27 @@ three run at 25 MHz.
    * - core_clk
      - 8.680 ns (115.2 MHz)
      - 0.26 ns
-     - 72.2 / 80.3 fF
+     - 78.2 / 84.9 fF
      - four sg13g2_buf_16: the register tree's input buffer and the tap buffers of the three SRAM clock branches
    * - fe_clk
      - 32.552 ns (30.72 MHz)
      - 0.977 ns
-     - 19.3 / 21.0 fF
+     - 18.1 / 20.1 fF
      - one sg13g2_buf_16
    * - hclk
      - 20.000 ns (50 MHz)
      - 0.6 ns
-     - 18.6 / 20.5 fF
+     - 19.8 / 21.4 fF
      - one sg13g2_buf_16
 
 Hold uncertainty is 0.05 ns on every clock, and the shift mode uses 40 ns and 1.2 ns on all three.
 
 Port budgets count from the mean clock arrival over all registers of the clock. That mean is the insertion delay
 that the chip's balancing must match, and the check holds every port register near it. Arrivals include the SDC's
-sg13g2_buf_2 model that drives each clock pin (about 0.17 ns at the slow corner on core_clk). The port-register
-range was read from signoff-5's arrival list for the port registers that its clock check names.
+sg13g2_buf_2 model that drives each clock pin (0.17 to 0.19 ns at the slow corner on core_clk). The port-register
+range was read from signoff-9's arrival list for the port registers that its clock check names.
 
-.. list-table:: Insertion delay and skew at the port registers, signoff-5, function (the shift mode has the same tree)
+.. list-table:: Insertion delay and skew at the port registers, signoff-9, function (the shift mode has the same tree)
    :header-rows: 1
 
    * - Clock
@@ -189,49 +194,49 @@ range was read from signoff-5's arrival list for the port registers that its clo
      - Sign-off bound (ns)
    * - core_clk
      - slow
-     - 2.189
+     - 2.207
      - 218
-     - 2.096 / 2.436
-     - 0.247
+     - 2.135 / 2.469
+     - 0.262
      - 0.5
    * - core_clk
      - fast
-     - 0.962
+     - 0.966
      - 218
-     - 0.922 / 1.090
-     - 0.128
+     - 0.930 / 1.092
+     - 0.126
      - 0.5
    * - fe_clk
      - slow
-     - 1.043
-     - 585
-     - 0.961 / 1.185
-     - 0.142
+     - 1.068
+     - 584
+     - 1.034 / 1.200
+     - 0.131
      - 0.977
    * - fe_clk
      - fast
-     - 0.450
-     - 585
-     - 0.399 / 0.541
-     - 0.091
+     - 0.467
+     - 584
+     - 0.444 / 0.561
+     - 0.093
      - 0.977
    * - hclk
      - slow
-     - 0.685
+     - 0.708
      - 96
-     - 0.679 / 0.710
-     - 0.025
+     - 0.697 / 0.727
+     - 0.019
      - 0.6
    * - hclk
      - fast
-     - 0.303
+     - 0.314
      - 96
-     - 0.296 / 0.323
-     - 0.020
+     - 0.304 / 0.324
+     - 0.010
      - 0.6
 
-Over all its 11,065 registers core_clk spans 1.985 to 2.576 ns at the slow corner (0.590 ns skew) and 0.871 to
-1.147 ns at the fast corner.
+Over all its 11,065 registers core_clk spans 2.016 to 2.730 ns at the slow corner (0.714 ns skew) and 0.882 to
+1.220 ns at the fast corner (0.337 ns).
 
 Resets
 ------
@@ -246,28 +251,28 @@ that each reset reaches (specification, Resets).
      - Minimum length
      - Release
      - Pin drives
-     - Pin to flop with recovery, slow (signoff-5)
+     - Pin to flop with recovery, slow (signoff-9)
    * - core_rst_n
      - 260.4 ns
      - any time, through reset_sync
      - one sg13g2_buf_8
-     - 0.36 ns to the synchroniser, and 3.37 ns to the 10,889 core flops in test mode
+     - 0.36 ns to the synchroniser, and 4.60 ns to the 10,889 core flops in test mode
    * - fe_rst_n
      - 260.4 ns
      - any time, through reset_sync
      - one sg13g2_buf_8
-     - 0.65 ns to the synchroniser, and 3.03 ns to the 603 fe_clk flops in test mode
+     - 0.39 ns to the synchroniser, and 2.21 ns to the 603 fe_clk flops in test mode
    * - hresetn
      - 160 ns
      - synchronous to hclk, by the AHB system
      - three sg13g2_buf_8
-     - 1.29 ns to the 132 hclk flops
+     - 1.30 ns to the 132 hclk flops
 
 The block bounds the path from each reset pin by 8.68 ns and checks no removal or hold on it, so the pin-to-flop figures
 above are 8.68 ns less the reported slack. hresetn reaches its bus-facing flops directly, and the slave takes an
 access in the first hclk cycle after the release. The chip must therefore time the release of hresetn against hclk at
-its own level, recovery and removal both, knowing that those flops see hclk 0.66 to 0.71 ns after the pin at the slow
-corner and 0.28 to 0.32 ns at the fast corner.
+its own level, recovery and removal both, knowing that those flops see hclk 0.697 to 0.727 ns after the pin at the
+slow corner and 0.304 to 0.324 ns at the fast corner.
 
 With test_mode = 1 the synchronisers pass the raw resets, so every reset reaches its flops directly. The resets must
 stay high through scan shift, as the scan bench holds them.
@@ -278,9 +283,9 @@ Port budgets
 Each budget is the delay outside the block, from the mean clock arrival, for inputs (set_input_delay) and outputs
 (set_output_delay). The minimum outside delay is 0 ns everywhere, so the block meets hold at its ports even when the
 chip's path adds no delay after the mean clock arrival. Inputs are driven by sg13g2_buf_2 in the SDC. The slack columns
-are the worst paths that start or end at the interface's ports in signoff-5's functional mode.
+are the worst paths that start or end at the interface's ports in signoff-9's functional mode.
 
-.. list-table:: Port budgets and margins, signoff-5
+.. list-table:: Port budgets and margins, signoff-9
    :header-rows: 1
 
    * - Interface
@@ -293,20 +298,20 @@ are the worst paths that start or end at the interface's ports in signoff-5's fu
      - fe_clk
      - 14.6 ns of 32.552
      - 10 fF
-     - 10.203 / 14.161
-     - 0.054 / 0.601
+     - 9.812 / 14.250
+     - 0.058 / 0.541
    * - AHB-Lite and irq
      - hclk
      - 10.0 ns of 20.0
      - 20 fF
-     - 2.693 / 7.619
-     - 0.176 / 0.159
+     - 3.522 / 8.056
+     - 0.217 / 0.186
    * - memory test (bist_*)
      - core_clk
      - 4.3 ns of 8.68
      - 10 fF
-     - 1.070 / 2.649
-     - 0.071 / 0.124
+     - 1.953 / 2.089
+     - 0.108 / 0.191
    * - scan chains 0 to 5
      - core_clk
      - 4.3 ns
@@ -326,10 +331,10 @@ are the worst paths that start or end at the interface's ports in signoff-5's fu
      - see Scan
      - see Scan
 
-The AHB inputs reach the fabric-side read data register in the cycle of the access, since those registers answer
-with no wait state (worst ahb_haddr[7] to ahb_hrdata[19]). test_mode and scan_en are fixed by case analysis in
-each mode, so the switch between capture and shift is not timed by the block. The resets have no budget and are
-covered above.
+The AHB inputs reach registers that act on an access in its own cycle, since the slave answers with no wait state
+(worst ahb_haddr[3] to read_gray[4], the report FIFO's read pointer). test_mode and scan_en are fixed by case
+analysis in each mode, so the switch between capture and shift is not timed by the block. The resets have no budget
+and are covered above.
 
 Memory test
 -----------
@@ -363,12 +368,12 @@ Scan
 ----
 
 The netlist carries eight chains, each inside one clock domain. We traced them from scan_in to scan_out through
-buffers and delay cells in the eco-4 netlist of signoff-5. Every one of the 11,800 scan flops lies on exactly one
+buffers and delay cells in the rec-4 netlist of signoff-9. Every one of the 11,800 scan flops lies on exactly one
 chain, each chain's flops all take its planned clock, and the lengths agree with the stitch plan. A full load takes
 1,845 shift cycles, 73.8 us at 25 MHz. test_mode = 1 makes the reset synchronisers pass the raw resets and holds the
 clock gates open under scan_en, and scan_en = 1 selects shift.
 
-.. list-table:: Scan chains in the eco-4 netlist, with slack from signoff-5's shift mode
+.. list-table:: Scan chains in the rec-4 netlist, with slack from signoff-9's shift mode
    :header-rows: 1
 
    * - Chains
@@ -376,35 +381,32 @@ clock gates open under scan_en, and scan_en = 1 selects shift.
      - Length
      - Setup slack, slow, in / out (ns)
      - Hold slack, fast, in / out (ns)
-   * - 0 to 4
+   * - 0 to 5
      - core_clk
-     - 1,844 each
-     - 32.664 / 32.153
-     - 0.102 / 0.273
-   * - 5
-     - core_clk
-     - 1,845
-     - (with 0 to 4)
-     - (with 0 to 4)
+     - 1,844 each, 1,845 on chain 5
+     - 33.047 / 32.748
+     - 0.092 / 0.299
    * - 6
      - fe_clk
      - 603
-     - 23.515 / 22.869
-     - 0.087 / 0.346
+     - 22.935 / 23.480
+     - 0.297 / 0.191
    * - 7
      - hclk
      - 132
-     - 27.884 / 26.987
-     - 0.151 / 0.476
+     - 27.926 / 27.360
+     - 0.143 / 0.431
 
-Chain k runs from scan_in[k] to scan_out[k]. Each scan_in pin drives an sg13g2_buf_2, and each scan_out pin is driven
-by one. No chain ends on a synchroniser stage. The gate-level shift simulation of eco-4 passed all eight chains in
-own-4.
+Chain k runs from scan_in[k] to scan_out[k]. Each scan_out pin is driven by an sg13g2_buf_2. scan_in[0] and
+scan_in[6] drive a hold delay cell (sg13g2_dlygate4sd3_1) that the repair inserted, and the other six scan_in pins
+drive an sg13g2_buf_2. No chain ends on a synchroniser stage. The gate-level shift simulation of rec-4's netlist, run
+by the own checks of its ``make signoff``, passed all eight chains with 0 mismatches (SCAN PASS 8 chains, 3,754
+shift cycles of 40 ns).
 
 Timing exceptions
 -----------------
 
-The block's constraints hold 14 exceptions, and signoff-5 finds a written reason for each and a path for each in
+The block's constraints hold 14 exceptions, and signoff-9 finds a written reason for each and a path for each in
 some mode. Ten are the bounds below, which are the same in both modes. The other four are the case analyses that set
 the mode (test_mode and scan_en at 0 in function, at 1 in shift).
 
@@ -412,10 +414,10 @@ Each crossing between clocks is bounded by one core period with clock latency ig
 The clocks are asynchronous, so hold has no meaning across them, while the bound keeps the skew between bits of a Gray
 pointer, or between held data and the toggle that qualifies it, below one core period. Every crossing goes into a
 two-stage flag synchroniser or a four-stage toggle or pointer synchroniser, or is data held stable while its qualifier
-crosses (signoff-5 crossings check, 4,066 crossings of listed schemes, checked for structure). The reset bound covers
+crosses (signoff-9 crossings check, 4,066 crossings of listed schemes, checked for structure). The reset bound covers
 the asynchronous assertion and keeps the release inside one period, and the resets have no hold relation to any clock.
 
-.. list-table:: Exceptions and the endpoints they cover, signoff-5 (slow corner)
+.. list-table:: Exceptions and the endpoints they cover, signoff-9 (slow corner)
    :header-rows: 1
 
    * - Exception
@@ -466,15 +468,15 @@ In function the reset bound covers 138 endpoints. core_rst_n and fe_rst_n each r
 synchroniser and the input of its test bypass multiplexer, which case analysis blocks (3 + 3), and hresetn reaches
 its 132 bus-facing flops. In shift the synchronisers are bypassed, so the bound covers 11,667 endpoints, namely
 10,932 for core_rst_n (10,889 flops, 42 clock-gate enables of the register bank and one antenna diode input), 603
-for fe_rst_n and 132 for hresetn. We counted these per pin with OpenSTA on the eco-4 database with each mode's SDC.
-The totals agree with signoff-5's own per-exception counts.
+for fe_rst_n and 132 for hresetn. We counted these per pin with OpenSTA on signoff-9's copy of the rec-4 database
+with each mode's SDC. The totals agree with signoff-9's own per-exception counts.
 
-The 29,354 excepted endpoints that signoff-5 reports are 3,148 + 26,206, which counts each endpoint once for each
+The 29,354 excepted endpoints that signoff-9 reports are 3,148 + 26,206, which counts each endpoint once for each
 exception that covers it and once in each mode. Every bound is a pair of commands over the same endpoints, so each
 endpoint is counted twice per mode. The 74,037 timed endpoints are likewise a sum over the modes (37,019 in
 function, 37,018 in shift). The ratio of the two figures (40%) is therefore not a share of endpoints.
 
-.. list-table:: Distinct endpoints under an exception, signoff-5
+.. list-table:: Distinct endpoints under an exception, signoff-9
    :header-rows: 1
 
    * - Mode
@@ -504,6 +506,8 @@ do not change the reasoning.
 Hand-off views
 --------------
 
-``make handoff`` writes the LEF abstract, the Liberty timing model and the SPEF for the slow and fast corners, the
-netlist, the SDC and the GDS from the routed database. They have been written for eco-4 but not yet read back by a
-chip-level run.
+``make handoff`` writes the LEF abstract, the Liberty timing model, the SPEF and the input slews for the slow and
+fast corners, the netlist, the SDC of each mode, a copy of the routed database and the GDS. The abstract and the two
+timing models in views/ are rec-4's, written by ``make handoff`` on rec-4. signoff-9 ran before they were committed
+and compared the earlier ones, rec-3's: the abstract was equal, while 1,383 entries of the fast model and 1,500 of the
+slow model differed, so its rebuilt check failed. No chip-level run has read the views back yet.
