@@ -510,4 +510,8 @@ Hand-off views
 fast corners, the netlist, the SDC of each mode, a copy of the routed database and the GDS. The abstract and the two
 timing models in views/ are rec-4's, written by ``make handoff`` on rec-4. signoff-9 ran before they were committed
 and compared the earlier ones, rec-3's: the abstract was equal, while 1,383 entries of the fast model and 1,500 of the
-slow model differed, so its rebuilt check failed. No chip-level run has read the views back yet.
+slow model differed, so its rebuilt check failed. With rec-4's committed, the rebuilt check passes (rebuilt-9). They
+were read back into a small top in OpenROAD and OpenSTA, and the model's port arcs and clock latencies agree with the
+block's own timing to 3 ps at both corners (readback-2). The model carries none of the block's 5% derates, and
+pilot_ready's early clock to output reads later in the model than in the block, so a chip hold check on that output
+is optimistic by up to 0.684 ns at the slow corner.
