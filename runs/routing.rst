@@ -866,3 +866,46 @@ copy rounding to ``copy_data[126]``.
 
 The final stage renamed no cell (the diodes now carry a prefix). rec-4 has 89,091 cells placed and 94,163 routed,
 328 of them antenna diodes, without fill. Its sign-off run is signoff-9 (runs/signoff.rst).
+
+rec-5: the second ECO round
+---------------------------
+
+rec-5 is ``make signoff`` at commit 8bd0d70, which adds the second ECO round to the flow, in a fresh clone that holds
+a copy of rec-4's build folder. Make took every stage through the first ECO round from rec-4, since their inputs hash
+as before, and ran the second round's extraction and ECO, the final views, the GDS and the hand-off views; a clean
+rebuild of 8bd0d70 gives the same result, because the stages repeat exactly at their pinned thread counts.
+
+The second round's extraction read exactly what signoff-9 had read on the first round's wires, -0.159 ns of setup at
+the slow corner and -0.012 ns of hold at the fast corner, so its parasitics agree with sign-off's.
+
+.. list-table:: rec-5 ECO round 5_4 (33 minutes at 11 threads)
+   :header-rows: 1
+
+   * - Step
+     - Slow setup (ns)
+     - Hold (ns)
+     - Notes
+   * - Routed, extracted
+     - -0.159
+     - +0.006 slow, -0.012 fast
+     -
+   * - Macro clock leads
+     -
+     -
+     - branch means 0.815, 0.855 and 0.844 ns; no stage added or taken out
+   * - Electrical repair
+     -
+     -
+     - 27 slew and 46 capacitance pins, 21 buffers in 69 nets, 3 resized, 3 drivers buffered
+   * - Setup and hold repair
+     - +0.113
+     - +0.136 slow, +0.050 fast
+     - 3 resized, 6 hold buffers
+   * - Route of 77 changed nets
+     -
+     -
+     - 783 violations in the first pass, 0 at the end
+   * - Antenna rounds
+     -
+     -
+     - 3 nets, 5 diodes; 0 nets at the end of the stage
