@@ -610,3 +610,44 @@ With rec-4's timing models copied into views/ (the abstract was already equal), 
             pass views/sfn_echo.lef: equals build/sfn_echo/handoff/sfn_echo.lef
             pass views/sfn_echo_fast.lib: 0 entries differ from build/sfn_echo/handoff/sfn_echo_fast.lib
             pass views/sfn_echo_slow.lib: 0 entries differ from build/sfn_echo/handoff/sfn_echo_slow.lib
+
+signoff-10a
+-----------
+
+A partial run on rec-5 as soon as its final views were written, ``signoff run signoff/sfn_echo.toml --only
+slack,electrical,antenna -j 3`` in a clone of main at d568f8d whose build folder is rec-5's (8 minutes). Every timing,
+slew, capacitance and antenna item passed; the two failures are the pending rows of signoff-9, under which nothing
+failed any more::
+
+    PASS  antenna      1 of 1 items passed, 120 s
+    FAIL  electrical   19 of 20 items passed: nothing fails under the pending row sfn_echo:electrical: remove the row
+    FAIL  slack        39 of 40 items passed: nothing fails under the pending row sfn_echo:slack: remove the row
+    figures: period_ns=8.68 setup_slack_ns=0.1129 hold_slack_ns=0.042142
+
+.. list-table:: Worst slack by mode and corner, signoff-10a (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - func
+     - +0.113
+     - +2.878
+     - +3.362
+     - +0.134
+     - +0.079
+     - +0.042
+   * - shift
+     - +0.598
+     - +3.995
+     - +5.842
+     - +0.134
+     - +0.078
+     - +0.042
+
+The rows were then removed and rec-5's timing models committed in views/ (7226bbb), and the full run followed
+(signoff-10).
