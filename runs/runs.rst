@@ -693,3 +693,49 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - handoff.rst
+   * - rec-5
+     - make signoff at 8bd0d70 on a copy of rec-4's build: second ECO round, final views, GDS, hand-off views; stopped
+       at its sign-off step
+     - -0.159 routed, +0.113 after the second round's repair (estimates)
+     -
+     - -0.012 routed (fast), +0.050 after repair
+     - 0
+     - 0 routing, 0 antenna nets
+     - 2,757,722 in cells (63.3%)
+     - routing.rst
+   * - signoff-10a
+     - ``signoff run --only slack,electrical,antenna`` on rec-5
+     - +0.113
+     - 0
+     - +0.042 (fast)
+     -
+     - 0 antenna nets
+     -
+     - signoff.rst
+   * - signoff-10
+     - full sign-off run on rec-5 at 7226bbb (``--record``): SIGNOFF PASS
+     - +0.113
+     - 0
+     - +0.042 (fast)
+     -
+     - 0 DRC markers, 0 antenna nets
+     - 1,678,993 in cells
+     - signoff.rst
+   * - own-10
+     - own checks on rec-5 beside signoff-10
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+   * - clock-10
+     - clock report on rec-5 with signoff-10's parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst

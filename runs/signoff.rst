@@ -651,3 +651,95 @@ failed any more::
 
 The rows were then removed and rec-5's timing models committed in views/ (7226bbb), and the full run followed
 (signoff-10).
+
+signoff-10
+----------
+
+The full run on rec-5, the command of ``make signoff``'s sign-off step, ``signoff run signoff/sfn_echo.toml -j 12
+--record --out build/signoff/sfn_echo``, in a clone of main at 7226bbb whose build folder is rec-5's: views/ hold
+rec-5's timing models and the pending list is empty. It took 33 minutes::
+
+    PASS  rebuilt (3 of 3), design, size, structure, bench (16 of 16), antenna, crossings, placement, equiv (6 of 6),
+          coverage (4 of 4), grid, parasitics, electrical (19 of 19), slack (39 of 39), corners, exceptions,
+          constrained, clocks (22 of 22), sdc, gatesim (22 of 22), macros, power, mutants, routing, rtl, ir, lvs
+          (11 of 11), drc (3 of 3), goals, faults (3 of 3)
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sfn_echo: 30 passed; not applicable: lock, frozen, levels, record
+
+Its timing figures are signoff-10a's: setup +0.113 ns and hold +0.042 ns in the worst mode and corner. The notes that
+stand with the verdict: the SRAMs are black boxes to DRC and LVS (the kit's macros), the kit's extra DRC rule groups
+are not run above 10,000 cells (drc-2), power leaves out glitch power since the activity comes from a run without cell
+delays, IR drop is static with ideal supplies on the block's TopMetal1 pins, mutant 10 of the correlator survives
+(runs/mutants.rst), and 10 of the 13 faults are planted only by a release run. The lock check is not applicable in a
+clone outside the project's folder. runs/signoff.csv holds this run's figures.
+
+.. list-table:: Sign-off by violation class
+   :header-rows: 1
+
+   * - Class
+     - signoff-8 (rec-3, one ECO round)
+     - signoff-9 (rec-4, one ECO round)
+     - signoff-10 (rec-5, two ECO rounds)
+   * - Setup WNS, slow (ns)
+     - -0.673, 35 endpoints
+     - -0.159, 1 endpoint
+     - +0.113
+   * - Hold WNS (ns)
+     - -0.085 fast, 6 endpoints; -0.002 typical, 1
+     - -0.012 fast, -0.011 typical, 1 endpoint
+     - +0.042 fast
+   * - Slew, slow corner (pins over)
+     - 45
+     - 4
+     - 0
+   * - Capacitance, slow corner (pins over)
+     - 6
+     - 3
+     - 0
+   * - Slew and capacitance, typical and fast corners
+     - 33 slew pins
+     - 0
+     - 0
+   * - Antenna nets
+     - 4
+     - 0
+     - 0
+   * - Routing violations
+     - 0
+     - 0
+     - 0
+   * - DRC markers
+     - 0
+     - 0
+     - 0
+
+The project's own checks ran as ``make -k own-checks`` in the same clone (own-10), beside the sign-off run, with the
+hand-off SPEF for the clock report; the clock report ran again on signoff-10's own parasitics once they were written
+(clock-10):
+
+.. list-table:: own-10 and clock-10
+   :header-rows: 1
+
+   * - Check
+     - Result on rec-5
+     - Its spoiled input
+   * - xprop
+     - XPROP PASS
+     - both mutants fail
+   * - withdrawn-check
+     - 5 passed, 0 failed
+     - fails without the memory list's filter
+   * - floorplan-check-routed
+     - 35 passed, 0 failed, on the routed database and on the DEF
+     - the five spoiled layouts each fail
+   * - clock-report
+     - 18 and 18 passed on the hand-off SPEF (own-10) and on signoff-10's (clock-10): core_clk skew 0.713 ns slow
+       and 0.337 ns fast over all registers, 0.334 and 0.162 ns at the port registers; macro clock lead 0.792 to
+       0.856 ns slow and 0.324 to 0.387 ns fast
+     - a design without its tree and a late macro clock fail
+   * - targets-check
+     - 9 passed, 0 failed, no 2048x64 in netlist, DEF or GDS
+     - the withdrawn macro fails in the DEF, the netlist and the GDS
+   * - scan-sim
+     - SCAN PASS on 8 chains
+     - two swapped chains fail both checks
