@@ -743,3 +743,8 @@ hand-off SPEF for the clock report; the clock report ran again on signoff-10's o
    * - scan-sim
      - SCAN PASS on 8 chains
      - two swapped chains fail both checks
+   * - wells-check
+     - no marker in rec-5's GDS
+     - untapped NWell 1.0 um apart breaks NW.b1
+
+make -k own-checks ended with status 0 after 41 minutes.
