@@ -664,3 +664,215 @@ Not checked
 - The models have scalar setup and hold values, so a chip driver other than sg13g2_buf_2 changes the block's first
   stages in a way that the model does not show.
 - readback-1 sampled six inputs, four outputs and the three clocks. The shift mode has no timing model.
+
+readback-3
+----------
+
+readback-3 repeated the read-back on the released views of 831abb2, which are rec-5's, with the same scripts and top
+and views/ as the VIEWS folder. rec-6's ``make handoff`` rebuilt the same three files, as signoff-11's rebuilt check
+found, and rec-6's layout is rec-5's (runs/routing.rst), so these are also rec-6's views. The block's own timing came
+from rec-5's 6_final.odb with its hand-off SPEF, one corner a session (86 s slow, 94 s fast). OpenROAD read the
+abstract and both models with no warning or error and placed the top. OpenSTA read each model with no message and
+listed the same 13 inputs and 8 outputs without a budget as before::
+
+    [INFO ODB-0227] LEF file: views/sfn_echo.lef, created 1 library cells
+    [INFO PPL-0002] Number of I/O             373
+    u_echo: sfn_echo, 2477.76 x 1772.82 um, 375 pins, placed at 100320 98280
+
+.. list-table:: rec-6's views, readback-3, ns
+   :header-rows: 1
+
+   * - Port, figure
+     - Slow, model at the top
+     - Slow, block
+     - Slow, block with derates
+     - Fast, model at the top
+     - Fast, block
+     - Fast, block with derates
+   * - pilot_valid, setup
+     - 5.653
+     - 5.654
+     - 6.034
+     - 1.998
+     - 1.999
+     - 2.143
+   * - pilot_valid, hold
+     - 0.329
+     - 0.328
+     - 0.409
+     - 0.191
+     - 0.191
+     - 0.226
+   * - pilot_data[0], setup
+     - 1.797
+     - 1.797
+     - 1.974
+     - 0.629
+     - 0.629
+     - 0.700
+   * - pilot_data[0], hold
+     - -0.063
+     - -0.064
+     - 0.035
+     - 0.010
+     - 0.009
+     - 0.052
+   * - ahb_haddr[2], setup
+     - 4.307
+     - 4.308
+     - 4.573
+     - 1.504
+     - 1.505
+     - 1.604
+   * - ahb_haddr[2], hold
+     - -0.481
+     - -0.482
+     - -0.400
+     - -0.127
+     - -0.127
+     - -0.094
+   * - ahb_hwdata[0], setup
+     - 1.203
+     - 1.204
+     - 1.318
+     - 0.373
+     - 0.374
+     - 0.418
+   * - ahb_hwdata[0], hold
+     - -0.522
+     - -0.523
+     - -0.439
+     - -0.121
+     - -0.122
+     - -0.089
+   * - bist_addr[0], setup
+     - -1.085
+     - -1.082
+     - -0.936
+     - -0.517
+     - -0.514
+     - -0.452
+   * - bist_addr[0], hold
+     - 1.211
+     - 1.208
+     - 1.352
+     - 0.554
+     - 0.551
+     - 0.614
+   * - bist_din[0], setup
+     - -1.087
+     - -1.084
+     - -0.938
+     - -0.519
+     - -0.517
+     - -0.454
+   * - bist_din[0], hold
+     - 1.210
+     - 1.207
+     - 1.352
+     - 0.556
+     - 0.553
+     - 0.616
+   * - pilot_ready, clock to output, late
+     - 3.671
+     - 3.671
+     - 3.854
+     - 1.406
+     - 1.405
+     - 1.476
+   * - pilot_ready, clock to output, early
+     - 3.462
+     - 2.778
+     - 2.639
+     - 1.363
+     - 1.089
+     - 1.035
+   * - ahb_hrdata[0], clock to output, late
+     - 1.760
+     - 1.759
+     - 1.847
+     - 0.707
+     - 0.706
+     - 0.742
+   * - ahb_hrdata[0], clock to output, early
+     - 1.680
+     - 1.679
+     - 1.595
+     - 0.681
+     - 0.680
+     - 0.646
+   * - irq, clock to output, late
+     - 1.345
+     - 1.344
+     - 1.411
+     - 0.570
+     - 0.569
+     - 0.598
+   * - irq, clock to output, early
+     - 1.325
+     - 1.324
+     - 1.258
+     - 0.564
+     - 0.563
+     - 0.534
+   * - bist_dout[0], clock to output, late
+     - 3.095
+     - 3.092
+     - 3.246
+     - 1.293
+     - 1.291
+     - 1.356
+   * - bist_dout[0], clock to output, early
+     - 3.036
+     - 3.033
+     - 2.882
+     - 1.273
+     - 1.271
+     - 1.207
+   * - core_clk, clock latency, earliest
+     - 1.354
+     - 1.351
+     - 1.283
+     - 0.582
+     - 0.579
+     - 0.550
+   * - core_clk, clock latency, latest
+     - 2.732
+     - 2.729
+     - 2.866
+     - 1.222
+     - 1.220
+     - 1.281
+   * - fe_clk, clock latency, earliest
+     - 1.035
+     - 1.034
+     - 0.982
+     - 0.445
+     - 0.444
+     - 0.422
+   * - fe_clk, clock latency, latest
+     - 1.201
+     - 1.200
+     - 1.260
+     - 0.562
+     - 0.561
+     - 0.589
+   * - hclk, clock latency, earliest
+     - 0.699
+     - 0.697
+     - 0.662
+     - 0.305
+     - 0.304
+     - 0.289
+   * - hclk, clock latency, latest
+     - 0.728
+     - 0.727
+     - 0.763
+     - 0.326
+     - 0.325
+     - 0.341
+
+The model agrees with the block's own timing to 3 ps at both corners, as in readback-2. Only one row moved from
+readback-2, the slow core_clk latest latency through the model and the block (2.733 and 2.730 ns before, 2.732 and
+2.729 ns now). pilot_ready's early clock to output still reads 684 ps (slow) and 274 ps (fast) later at the top than
+in the block.

@@ -739,3 +739,42 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - signoff.rst
+   * - rec-6
+     - one ``make signoff`` on a clean clone of 831abb2 (release 1.0), every stage to GDS, hand-off views, sign-off
+       and own checks; the layout equals rec-5's
+     - +0.104 at global route, +0.113 after the second round's repair (estimates)
+     -
+     - +0.050 after repair (fast)
+     - 0
+     - 0 routing, 0 antenna nets
+     - 2,757,722 in cells (63.3%)
+     - routing.rst
+   * - signoff-11
+     - sign-off step of rec-6 (``--record``): SIGNOFF PASS
+     - +0.113
+     - 0
+     - +0.042 (fast)
+     -
+     - 0 DRC markers, 0 antenna nets
+     - 1,678,993 in cells
+     - signoff.rst
+   * - readback-3
+     - the released views of 831abb2 read into an integrator's top in OpenROAD and OpenSTA, against the block's own
+       timing
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst
+   * - own-11
+     - own checks of rec-6's ``make signoff``: all pass, each spoiled input fails
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+

@@ -748,3 +748,73 @@ hand-off SPEF for the clock report; the clock report ran again on signoff-10's o
      - untapped NWell 1.0 um apart breaks NW.b1
 
 make -k own-checks ended with status 0 after 41 minutes.
+
+signoff-11: the sign-off step of rec-6
+--------------------------------------
+
+signoff-11 is the sign-off step inside rec-6's ``make signoff`` on the clean clone of 831abb2 (runs/routing.rst),
+``signoff run signoff/sfn_echo.toml -j 12 --record --out build/signoff/sfn_echo``. It started after the hand-off
+views at 01:11 and took 33 minutes::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 464 s
+    PASS  electrical   19 of 19 items passed, 431 s
+    PASS  lvs          11 of 11 items passed, 1904 s
+    PASS  drc          3 of 3 items passed, 1942 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sfn_echo: 30 passed; not applicable: lock, frozen, levels, record
+
+Every figure in its report equals signoff-10's, apart from the bench's simulation time (65 s against 75 s), and the
+16 figures that it wrote to runs/signoff.csv are the same as signoff-10's. Setup is +0.113 ns at the slow corner and
+hold +0.042 ns at the fast corner, with no slew, capacitance, fanout, antenna, routing or DRC miss. The notes are
+signoff-10's. The lock check is not applicable in a clone outside the project's folder, and a lock-only run in the
+project's folder compares it.
+
+own-11: the own checks of rec-6
+-------------------------------
+
+The own-check step of rec-6's ``make signoff`` (``make -k own-checks`` with signoff-11's parasitics for the clock
+report) ran from 01:45 to 02:26 and ended with status 0, and with it the whole ``make signoff``, 4 h 52 min after it
+started::
+
+    XPROP PASS
+    withdrawn-check: 5 passed, 0 failed
+    floorplan-check: 35 passed, 0 failed
+    clock-report slow: 18 passed, 0 failed
+    clock-report fast: 18 passed, 0 failed
+    targets-check: 9 passed, 0 failed
+    SCAN PASS 8 chains
+    PASS wells: no marker in .../rec6/build/sfn_echo/6_final.gds
+
+.. list-table:: own-11
+   :header-rows: 1
+
+   * - Check
+     - Result on rec-6
+     - Its spoiled input
+   * - xprop
+     - XPROP PASS
+     - both mutants fail
+   * - withdrawn-check
+     - 5 passed, 0 failed
+     - fails without the memory list's filter
+   * - floorplan-check-routed
+     - 35 passed, 0 failed, on the routed database and on the DEF
+     - the five spoiled layouts each fail
+   * - clock-report
+     - 18 and 18 passed on signoff-11's parasitics: core_clk skew 0.713 ns slow and 0.337 ns fast over all
+       registers, 0.334 and 0.162 ns at the port registers; macro clock lead 0.792 to 0.856 ns slow and 0.324 to
+       0.387 ns fast
+     - a design without its tree and a late macro clock fail
+   * - targets-check
+     - 9 passed, 0 failed, no 2048x64 in netlist, DEF or GDS
+     - the withdrawn macro fails in the DEF, the netlist and the GDS
+   * - scan-sim
+     - SCAN PASS on 8 chains, 0 mismatches
+     - two swapped chains fail both checks
+   * - wells-check
+     - no marker in rec-6's GDS
+     - untapped NWell 1.0 um apart breaks NW.b1
+
+The figures are own-10's and clock-10's to the digit, as the layout and the parasitics are the same.
+
