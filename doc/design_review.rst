@@ -78,16 +78,16 @@ README's table of open items.
      - The SRAM data pins need 1.05 to 1.11 ns of hold at the slow corner and 0.41 ns at the fast one. With no
        macro clock lead about 570 input pins need a delay cell each.
      - Macro clock lead of about 0.7 to 0.9 ns at the slow corner from buffer stages, checked at both corners.
-     - Macro clock lead in runs/clock_tree.rst: routed, make clock-report on sign-off's parasitics gives 0.765 to
-       0.885 ns slow and 0.354 to 0.413 ns fast after the first ECO round (clock-5); the residual banks are 13 ps
-       over the check's 0.4 ns at the fast corner. Routed hold in signoff-4 is met at every corner in both modes
+     - Macro clock lead: make clock-report on the run of record with sign-off's parasitics gives 0.792 to 0.856 ns
+       slow and 0.324 to 0.387 ns fast, all ten macros inside both bands (own-11). Routed hold is met at every
+       corner in both modes, +0.042 ns at the fast corner (signoff-11)
    * - R10
      - medium
      - A product copy feeding four sites drives 8 select pins and its scan output, 9 loads against the Liberty
        fanout limit of 8.
      - At most three sites per copy.
-     - Fanout in the sign-off electrical check on the routed design, after scan stitching (signoff-1: the fanout
-       items pass; slew and capacitance fail)
+     - Fanout in the sign-off electrical check on the routed design, after scan stitching: the fanout, slew and
+       capacitance items pass at every corner (signoff-11)
    * - R11
      - medium
      - The unit table left out buffer trees under the fanout limit and hold cells, about 3,500 cells.

@@ -3,24 +3,21 @@ Integration notes
 
 sfn_echo is one flat hard block with ten SRAM macros inside. The chip places it once, feeds it three asynchronous
 clocks and three resets, and connects it to the FFT on the west edge and to the fabric, the memory test controller
-and the scan controller on the south edge. The figures below are from signoff-9, the full sign-off run on the run of
-record rec-4 (``make signoff`` from a clean clone at commit 2a2e5e8), or were measured on that run's copy of the
-rec-4 database, netlist and timing reports, as each table says. signoff-9 ends SIGNOFF FAIL, so the block is not
-signed off. Inside the block one setup path misses by 0.159 ns at the slow corner, one SRAM data input misses hold by
-0.012 ns at the fast corner and 0.011 ns at the typical corner, and 4 slew and 3 capacitance pins are over their
-limits at the slow corner. Every port path meets its budget at every corner. The antenna and record checks failed
-only on stale pending rows, and the rebuilt check on the hand-off views that rec-4's have since replaced (see
-Hand-off views).
+and the scan controller on the south edge. The figures below are from signoff-11, the full sign-off run inside the
+run of record rec-6 (one ``make signoff`` from a clean clone at commit 831abb2), or were measured on that run's copy
+of the rec-6 database, netlist and timing reports, as each table says. signoff-11 ends SIGNOFF PASS in both modes at
+the slow, typical and fast corners. The tightest margins inside the block are +0.113 ns of setup at the slow corner
+and +0.042 ns of hold at the fast corner, and every port path meets its budget at every corner.
 
 Outline and pins
 ----------------
 
-The die is 2477.76 x 1772.82 um and the core 2468.16 x 1765.26 um (signoff-9). Signal pins sit on the south and west
+The die is 2477.76 x 1772.82 um and the core 2468.16 x 1765.26 um (signoff-11). Signal pins sit on the south and west
 edges only. South pins are Metal2 rectangles 0.20 um wide and 0.72 um deep, west pins are Metal3 rectangles 0.72 um
-deep and 0.20 um wide. South pins stand at least 1.92 um apart and west pins 1.68 um (rec-4 database, 318 south and
+deep and 0.20 um wide. South pins stand at least 1.92 um apart and west pins 1.68 um (rec-6 database, 318 south and
 55 west signal pins, and two supply pins).
 
-.. list-table:: Pin placement, rec-4
+.. list-table:: Pin placement, rec-6
    :header-rows: 1
 
    * - Ports
@@ -77,11 +74,11 @@ The 250 um square at the north-east corner of the core (x 2222.96 to 2472.96 um,
 reserved for the chip's process monitor. It carries a hard placement blockage and routing obstructions on Metal1 to
 TopMetal1, and no row enters it. The die edge lies 4.80 um further east and 3.78 um further north.
 
-We counted what the rec-4 database holds in the square and on out to the die corner. As a control, the same count on
+We counted what the rec-6 database holds in the square and on out to the die corner. As a control, the same count on
 the 250 um square at the south-west corner of the core finds 11,425 instances, 67 rows, 1,484 supply shapes and
-11,237 signal wire segments, so the query does see what is there.
+11,240 signal wire segments, so the query does see what is there.
 
-.. list-table:: Keep-out contents, rec-4 database
+.. list-table:: Keep-out contents, rec-6 database
    :header-rows: 1
 
    * - Item
@@ -98,7 +95,7 @@ TopMetal2 above the square is the chip's to use or leave.
 Supplies, IR drop and power
 ---------------------------
 
-The block routes signals on Metal2 to TopMetal1 and has nothing on TopMetal2 (signoff-9 routing check, 0 um of
+The block routes signals on Metal2 to TopMetal1 and has nothing on TopMetal2 (signoff-11 routing check, 0 um of
 TopMetal2). Its supply pins are its vertical TopMetal1 straps, 2.2 um wide at a 75.6 um pitch per net, with VDD and VSS
 alternating 37.8 um apart. VDD has 32 straps and VSS 33, each over the full height of the die except the three of
 each net that stop short of the keep-out. TopMetal2 is left to the chip, whose grid connects to the straps from above.
@@ -109,7 +106,7 @@ limit. At 1.20 V that share is 36 mV. The chip's grid must bring the supply to t
 own budget less that share. We recommend budgeting against the 3% share rather than the measured drop, which belongs
 to this layout.
 
-.. list-table:: Static IR drop at the workload power, signoff-9 (typical corner, ideal supplies at the TopMetal1 pins)
+.. list-table:: Static IR drop at the workload power, signoff-11 (typical corner, ideal supplies at the TopMetal1 pins)
    :header-rows: 1
 
    * - Net
@@ -131,7 +128,7 @@ to this layout.
 The drop was computed at the power below, on the bench's workload run in the functional mode at the typical corner
 (1.20 V, 25 C). Activity came from a run without cell delays, so glitch power is not included.
 
-.. list-table:: Power at the workload, signoff-9
+.. list-table:: Power at the workload, signoff-11
    :header-rows: 1
 
    * - Figure
@@ -151,7 +148,7 @@ Clocks
 The three functional clocks are asynchronous to each other and must not be related by the chip. In scan shift all
 three run at 25 MHz.
 
-.. list-table:: Clock pins, signoff-9
+.. list-table:: Clock pins, signoff-11
    :header-rows: 1
 
    * - Clock
@@ -180,9 +177,9 @@ Hold uncertainty is 0.05 ns on every clock, and the shift mode uses 40 ns and 1.
 Port budgets count from the mean clock arrival over all registers of the clock. That mean is the insertion delay
 that the chip's balancing must match, and the check holds every port register near it. Arrivals include the SDC's
 sg13g2_buf_2 model that drives each clock pin (0.17 to 0.19 ns at the slow corner on core_clk). The port-register
-range was read from signoff-9's arrival list for the port registers that its clock check names.
+range was read from signoff-11's arrival list for the port registers that its clock check names.
 
-.. list-table:: Insertion delay and skew at the port registers, signoff-9, function (the shift mode has the same tree)
+.. list-table:: Insertion delay and skew at the port registers, signoff-11, function (the shift mode has the same tree)
    :header-rows: 1
 
    * - Clock
@@ -235,7 +232,7 @@ range was read from signoff-9's arrival list for the port registers that its clo
      - 0.010
      - 0.6
 
-Over all its 11,065 registers core_clk spans 2.016 to 2.730 ns at the slow corner (0.714 ns skew) and 0.882 to
+Over all its 11,065 registers core_clk spans 2.016 to 2.729 ns at the slow corner (0.713 ns skew) and 0.882 to
 1.220 ns at the fast corner (0.337 ns).
 
 Resets
@@ -251,12 +248,12 @@ that each reset reaches (specification, Resets).
      - Minimum length
      - Release
      - Pin drives
-     - Pin to flop with recovery, slow (signoff-9)
+     - Pin to flop with recovery, slow (signoff-11)
    * - core_rst_n
      - 260.4 ns
      - any time, through reset_sync
      - one sg13g2_buf_8
-     - 0.36 ns to the synchroniser, and 4.60 ns to the 10,889 core flops in test mode
+     - 0.36 ns to the synchroniser, and 4.61 ns to the 10,889 core flops in test mode
    * - fe_rst_n
      - 260.4 ns
      - any time, through reset_sync
@@ -283,9 +280,9 @@ Port budgets
 Each budget is the delay outside the block, from the mean clock arrival, for inputs (set_input_delay) and outputs
 (set_output_delay). The minimum outside delay is 0 ns everywhere, so the block meets hold at its ports even when the
 chip's path adds no delay after the mean clock arrival. Inputs are driven by sg13g2_buf_2 in the SDC. The slack columns
-are the worst paths that start or end at the interface's ports in signoff-9's functional mode.
+are the worst paths that start or end at the interface's ports in signoff-11's functional mode.
 
-.. list-table:: Port budgets and margins, signoff-9
+.. list-table:: Port budgets and margins, signoff-11
    :header-rows: 1
 
    * - Interface
@@ -310,7 +307,7 @@ are the worst paths that start or end at the interface's ports in signoff-9's fu
      - core_clk
      - 4.3 ns of 8.68
      - 10 fF
-     - 1.953 / 2.089
+     - 2.008 / 2.084
      - 0.108 / 0.191
    * - scan chains 0 to 5
      - core_clk
@@ -368,12 +365,12 @@ Scan
 ----
 
 The netlist carries eight chains, each inside one clock domain. We traced them from scan_in to scan_out through
-buffers and delay cells in the rec-4 netlist of signoff-9. Every one of the 11,800 scan flops lies on exactly one
+buffers and delay cells in the rec-6 netlist of signoff-11. Every one of the 11,800 scan flops lies on exactly one
 chain, each chain's flops all take its planned clock, and the lengths agree with the stitch plan. A full load takes
 1,845 shift cycles, 73.8 us at 25 MHz. test_mode = 1 makes the reset synchronisers pass the raw resets and holds the
 clock gates open under scan_en, and scan_en = 1 selects shift.
 
-.. list-table:: Scan chains in the rec-4 netlist, with slack from signoff-9's shift mode
+.. list-table:: Scan chains in the rec-6 netlist, with slack from signoff-11's shift mode
    :header-rows: 1
 
    * - Chains
@@ -399,14 +396,14 @@ clock gates open under scan_en, and scan_en = 1 selects shift.
 
 Chain k runs from scan_in[k] to scan_out[k]. Each scan_out pin is driven by an sg13g2_buf_2. scan_in[0] and
 scan_in[6] drive a hold delay cell (sg13g2_dlygate4sd3_1) that the repair inserted, and the other six scan_in pins
-drive an sg13g2_buf_2. No chain ends on a synchroniser stage. The gate-level shift simulation of rec-4's netlist, run
-by the own checks of its ``make signoff``, passed all eight chains with 0 mismatches (SCAN PASS 8 chains, 3,754
-shift cycles of 40 ns).
+drive an sg13g2_buf_2. No chain ends on a synchroniser stage. The gate-level shift simulation of rec-6's netlist, run
+by the own checks of its ``make signoff`` (own-11), passed all eight chains with 0 mismatches (SCAN PASS 8 chains,
+3,754 shift cycles of 40 ns).
 
 Timing exceptions
 -----------------
 
-The block's constraints hold 14 exceptions, and signoff-9 finds a written reason for each and a path for each in
+The block's constraints hold 14 exceptions, and signoff-11 finds a written reason for each and a path for each in
 some mode. Ten are the bounds below, which are the same in both modes. The other four are the case analyses that set
 the mode (test_mode and scan_en at 0 in function, at 1 in shift).
 
@@ -414,10 +411,10 @@ Each crossing between clocks is bounded by one core period with clock latency ig
 The clocks are asynchronous, so hold has no meaning across them, while the bound keeps the skew between bits of a Gray
 pointer, or between held data and the toggle that qualifies it, below one core period. Every crossing goes into a
 two-stage flag synchroniser or a four-stage toggle or pointer synchroniser, or is data held stable while its qualifier
-crosses (signoff-9 crossings check, 4,066 crossings of listed schemes, checked for structure). The reset bound covers
+crosses (signoff-11 crossings check, 4,066 crossings of listed schemes, checked for structure). The reset bound covers
 the asynchronous assertion and keeps the release inside one period, and the resets have no hold relation to any clock.
 
-.. list-table:: Exceptions and the endpoints they cover, signoff-9 (slow corner)
+.. list-table:: Exceptions and the endpoints they cover, signoff-11 (slow corner)
    :header-rows: 1
 
    * - Exception
@@ -468,15 +465,15 @@ In function the reset bound covers 138 endpoints. core_rst_n and fe_rst_n each r
 synchroniser and the input of its test bypass multiplexer, which case analysis blocks (3 + 3), and hresetn reaches
 its 132 bus-facing flops. In shift the synchronisers are bypassed, so the bound covers 11,667 endpoints, namely
 10,932 for core_rst_n (10,889 flops, 42 clock-gate enables of the register bank and one antenna diode input), 603
-for fe_rst_n and 132 for hresetn. We counted these per pin with OpenSTA on signoff-9's copy of the rec-4 database
-with each mode's SDC. The totals agree with signoff-9's own per-exception counts.
+for fe_rst_n and 132 for hresetn. We counted these per pin with OpenSTA on signoff-11's copy of the rec-6 database
+with each mode's SDC. The totals agree with signoff-11's own per-exception counts.
 
-The 29,354 excepted endpoints that signoff-9 reports are 3,148 + 26,206, which counts each endpoint once for each
+The 29,354 excepted endpoints that signoff-11 reports are 3,148 + 26,206, which counts each endpoint once for each
 exception that covers it and once in each mode. Every bound is a pair of commands over the same endpoints, so each
 endpoint is counted twice per mode. The 74,037 timed endpoints are likewise a sum over the modes (37,019 in
 function, 37,018 in shift). The ratio of the two figures (40%) is therefore not a share of endpoints.
 
-.. list-table:: Distinct endpoints under an exception, signoff-9
+.. list-table:: Distinct endpoints under an exception, signoff-11
    :header-rows: 1
 
    * - Mode
@@ -508,10 +505,9 @@ Hand-off views
 
 ``make handoff`` writes the LEF abstract, the Liberty timing model, the SPEF and the input slews for the slow and
 fast corners, the netlist, the SDC of each mode, a copy of the routed database and the GDS. The abstract and the two
-timing models in views/ are rec-4's, written by ``make handoff`` on rec-4. signoff-9 ran before they were committed
-and compared the earlier ones, rec-3's: the abstract was equal, while 1,383 entries of the fast model and 1,500 of the
-slow model differed, so its rebuilt check failed. With rec-4's committed, the rebuilt check passes (rebuilt-9). They
-were read back into a small top in OpenROAD and OpenSTA, and the model's port arcs and clock latencies agree with the
-block's own timing to 3 ps at both corners (readback-2). The model carries none of the block's 5% derates, and
+timing models in views/ are the released ones. rec-6's ``make handoff`` rebuilt them, and signoff-11's rebuilt check
+found no entry that differs in either model and an equal abstract. They were read back into a small top in OpenROAD
+and OpenSTA, and the model's port arcs and clock latencies agree with the block's own timing to 3 ps at both corners
+(readback-3). The model carries none of the block's 5% derates, and
 pilot_ready's early clock to output reads later in the model than in the block, so a chip hold check on that output
 is optimistic by up to 0.684 ns at the slow corner.

@@ -39,7 +39,7 @@ four-way bank mux and the 32-bit parallel-prefix add in R+2 and writes in R+3. I
 cycle's read goes to bank k+1, so a single-port bank never sees a read and a write together. A latency of 4 would put
 them on the same bank.
 
-.. list-table:: Latencies, signoff-9's bench check
+.. list-table:: Latencies, signoff-11's bench check
    :header-rows: 1
 
    * - Bench figure
@@ -58,12 +58,12 @@ them on the same bank.
 What it cost
 ------------
 
-The kit still ships the withdrawn macro's LEF, so both sizes are measured. In rec-4 the four banks stand as a 2 x 2
+The kit still ships the withdrawn macro's LEF, so both sizes are measured. In rec-6 the four banks stand as a 2 x 2
 block on the north edge, banks 0 and 1 in the upper row, with a logic channel between the rows and a 150 um gap
-between the columns. The gaps are not kept free of cells, and the one in the lower row holds 66 cells other than fill
+between the columns. The gaps are not kept free of cells, and the one in the lower row holds 69 cells other than fill
 and decap.
 
-.. list-table:: Area, kit LEFs and the rec-4 database
+.. list-table:: Area, kit LEFs and the rec-6 database
    :header-rows: 1
 
    * - Item
@@ -77,7 +77,7 @@ and decap.
      - 600,410, that is 108,776 (22.1%) more
    * - logic channel between the bank rows
      - 1718.96 x 179.92
-     - 309,275, of which 87,768 in 6,182 cells other than fill (28%)
+     - 309,275, of which 88,033 in 6,197 cells other than fill (28%)
    * - gaps between the columns, one in each bank row
      - 2 x 150.00 x 191.34
      - 57,402
@@ -85,11 +85,11 @@ and decap.
      - 1718.96 x 562.60
      - 967,087
 
-The channel holds all 256 read registers, all 64 sum registers and the four bank selects. Since rec-4 it also holds
+The channel holds all 256 read registers, all 64 sum registers and the four bank selects. It also holds
 the 128 copy registers, which the flow now moves beside their rounding logic before the scan stitch, and a buffer for
 each of the 564 BIST input pins of the four banks.
 
-.. list-table:: Setup slack on the accumulator paths, signoff-9, function
+.. list-table:: Setup slack on the accumulator paths, signoff-11, function
    :header-rows: 1
 
    * - Path
@@ -99,25 +99,23 @@ each of the 564 BIST input pins of the four banks.
      - Typical / fast (ns)
    * - bank mux and add, read registers and bank select to the sum registers
      - 64
-     - +0.135 (bist_read_data[225] to write_data[63])
+     - +0.144 (bist_read_data[225] to write_data[63])
      - 0
-     - +3.384 / +5.193
+     - +3.388 / +5.195
    * - copy, read register through round and saturate to the copy registers
      - 128
-     - -0.159 (bist_read_data[137] to copy_data[78])
-     - 1
-     - +3.357 / +5.267
+     - +0.187 (copy_round_shift[4] to copy_data[54])
+     - 0
+     - +3.451 / +5.297
 
-The worst path of the block is the copy path, which does not pass through the bank mux, and its end is the only
-endpoint that misses setup in signoff-9 (1 of 25,287). All 34 cells of the path stand in the channel. The read
-register's net stays inside the channel (x 323 to 1012 um, y 1404 to 1432 um), with no wire over a bank, and carries
-199 fF to three sinks (1.18 ns at the slow corner). The second buffer on the path, place32555 (sg13g2_buf_1), drives
-332 fF at 2.10 ns of slew and takes 1.54 ns. It is also the worst capacitance pin of the block (332.4 fF against 300
-at the slow corner, one of three pins over, with copy_data[4] at 332.3 fF).
+Neither path sets the block's worst setup slack, which is +0.113 ns at the slow corner on a tracker path from the
+loop configuration register (loop_config.q[4] to record_estimate[12]). The bank mux and add keep 0.144 ns, and the
+worst path into the copy registers starts at the per-site shift rather than at a read register. The worst capacitance
+pin of the block is the copy register copy_data[48], at 293.6 fF against 300 at the slow corner.
 
-Hold at the banks sets the block's only hold miss. write_data[61] reaches A_DIN[61] of bank 0 with 0.006 ns to spare
-at the slow corner, and misses by 0.012 ns at the fast corner and 0.011 ns at the typical corner. The other 863 input
-pins of the four banks meet hold at the fast corner.
+Hold at the banks is the block's tightest hold. write_data[61] reaches A_DIN[61] of bank 2 with 0.042 ns to spare at
+the fast corner and 0.159 ns at the slow corner. No input pin of the four banks misses hold at either corner (0 of
+864).
 
 Four banks also bring four BIST selects and four macro clock pins, which hang on a clock branch of their own.
 
@@ -133,19 +131,19 @@ instance of it stops synthesis and floorplanning.
    * - Check
      - Input
      - Result
-   * - ``make withdrawn-check`` in rec-4, at commit 2a2e5e8
+   * - ``make withdrawn-check`` in rec-6, at commit 831abb2
      - the RTL, and a copy with sram_512x64 changed to the 2048x64
      - 5 passed, 0 failed. With the filter taken out of the memory list 3 items fail, as they must
-   * - ``make targets-check`` in rec-4
-     - rec-4 database, netlist and GDS
+   * - ``make targets-check`` in rec-6
+     - rec-6 database, netlist and GDS
      - 9 passed, 0 failed
-   * - count on rec-4's final views
+   * - count on rec-6's final views
      - 6_final.v, 6_final.def and 6_final.gds
      - no mention of RM_IHPSG13_1P_2048x64 in the netlist or DEF and no GDS cell of that name, 4 x 512x64 and 6 x
        512x32 in each
-   * - ``make targets-check-bad`` in rec-4
-     - a 512x64 renamed to the 2048x64 in rec-4's DEF and in its netlist, and a GDS that holds the 2048x64 cell
+   * - ``make targets-check-bad`` in rec-6
+     - a 512x64 renamed to the 2048x64 in rec-6's DEF and in its netlist, and a GDS that holds the 2048x64 cell
      - each fails on its own item, as it must
-   * - signoff-9 faults check
+   * - signoff-11 faults check
      - withdrawn-check with the unfiltered memory list
      - fails with "FAIL withdrawn macro is not in the memory list", as it must
