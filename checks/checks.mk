@@ -33,9 +33,9 @@ clock-report:
 	  $(CHECK_TCL) -log $(CHECKS_WORK)/clock_fast.log $(SFN_ROOT)/checks/clock_report.tcl || status=1; \
 	exit $$status
 
-# The slow corner alone, which sign-off's faults run: the fast corner holds a listed miss. Without a SPEF named it
-# reads the one of make handoff if there is one, since the estimate from placement puts the residual banks' lead
-# over the band. A fault that changes the database removes that SPEF, which no longer fits it.
+# The slow corner alone, which sign-off's faults run, since one corner is enough to see them fail. Without a SPEF
+# named it reads the one of make handoff if there is one, since the estimate from placement puts the residual banks'
+# lead over the band. A fault that changes the database removes that SPEF, which no longer fits it.
 HANDOFF_SPEF_SLOW = $(wildcard $(SFN_BUILD)/handoff/sfn_echo_slow.spef)
 
 .PHONY: clock-report-slow

@@ -150,8 +150,9 @@ says = "FAIL accumulator top row on the top edge"
 needs = ["build/sfn_echo/6_final.odb", "build/sfn_echo/6_final.def", "build/sfn_echo/2_1_floorplan.odb"]
 release = true
 
-# The clock report's faults run at the slow corner alone, since the fast corner holds a listed miss. A clean copy
-# is timed on the hand-off SPEF of make handoff; each fault removes it with the database that it no longer fits.
+# The clock report's faults run at the slow corner alone, which is enough to see the tree and lead checks fail. A
+# clean copy is timed on the hand-off SPEF of make handoff; each fault removes it with the database that it no longer
+# fits.
 [[fault]]
 name = "clock_report_unbuilt"
 build = "cp build/sfn_echo/3_3_detail.odb build/sfn_echo/6_final.odb && rm build/sfn_echo/handoff/sfn_echo_slow.spef"
