@@ -777,4 +777,13 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - signoff.rst
+   * - release-1
+     - ``signoff run --release`` on rec-6 at 831abb2: SIGNOFF PASS, 13 of 13 faults fail their check as they must
+     - +0.113
+     - 0
+     - +0.042 (fast)
+     -
+     - 0 DRC markers, 0 antenna nets
+     - 1,678,993 in cells
+     - signoff.rst
 

@@ -818,3 +818,76 @@ started::
 
 The figures are own-10's and clock-10's to the digit, as the layout and the parasitics are the same.
 
+release-1: the release run of 1.0
+---------------------------------
+
+release-1 is ``signoff run signoff/sfn_echo.toml -j 9 --release --out build/signoff/release`` in rec-6's checkout,
+the clean clone of 831abb2, on rec-6's build. It started at 01:45, once signoff-11 had printed its verdict, and ran
+beside the own checks for 54 minutes::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  coverage     4 of 4 items passed, 290 s
+    PASS  mutants      2 of 2 items passed, 1772 s
+    PASS  drc          3 of 3 items passed, 2107 s
+    PASS  faults       13 of 13 items passed, 1136 s
+            note: the project is over 3 GB, so its copies lack 42 built files of over 1 MB; a fault's needs = [paths] adds some
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sfn_echo: 31 passed; not applicable: lock, frozen, levels
+
+A release holds the design to its own bench alone, without the synchroniser delay runs, and there coverage is still
+100% of lines and 99.5% of branches and 27 of 30 mutants are caught (20 of 20 in control logic). The kit's extra DRC
+rules are left out, as a release leaves them out above 10,000 cells. Every figure of signoff-11 was repeated, the
+bench's simulation time aside (64 s), and the record check found the run's figures within 2% of runs/signoff.csv,
+which signoff-11 had written.
+
+All 13 faults failed their check as they must, the ten that need the routed design among them:
+
+.. list-table:: release-1 faults
+   :header-rows: 1
+
+   * - Fault
+     - Command
+     - Line that it printed
+   * - xprop_state_reset
+     - make xprop
+     - ahb_hreadyout=x
+   * - xprop_irq_enable_reset
+     - make xprop
+     - read of 0x004 returned
+   * - withdrawn_unfiltered
+     - make withdrawn-check
+     - FAIL withdrawn macro is not in the memory list
+   * - floorplan_swapped_scan_inputs
+     - make floorplan-check-routed
+     - FAIL scan chain
+   * - floorplan_scan_controls
+     - make floorplan-check-routed
+     - FAIL scan enable
+   * - floorplan_lowered_bank
+     - make floorplan-check-routed
+     - FAIL accumulator top row on the top edge
+   * - clock_report_unbuilt
+     - make clock-report-slow
+     - FAIL core_clk tree
+   * - clock_report_late_macro
+     - make clock-report-slow
+     - FAIL macro clock lead u_accumulator.g_bank[0].u_bank.u_macro
+   * - targets_withdrawn_netlist
+     - make targets-check
+     - FAIL withdrawn macro in the netlist
+   * - targets_withdrawn_def
+     - make targets-check on the DEF
+     - FAIL withdrawn macro in the layout
+   * - targets_withdrawn_gds
+     - make targets-check
+     - FAIL withdrawn macro in the GDS
+   * - scan_sim_swapped_chains
+     - make scan-sim
+     - SCAN FAIL chain 1: its last 64 bits are the pattern of chain 2
+   * - wells_floating_nwell
+     - make wells-check
+     - FAIL wells rule NW.b1
+
+The lock check is not applicable in a clone outside the project's folder. A lock-only run in the project's folder on
+the same locked files passed (2 of 2 items).
+
