@@ -147,3 +147,6 @@ instance of it stops synthesis and floorplanning.
    * - signoff-11 faults check
      - withdrawn-check with the unfiltered memory list
      - fails with "FAIL withdrawn macro is not in the memory list", as it must
+   * - release-1 faults check
+     - a 2048x64 in rec-6's netlist, in its DEF and in its GDS, one at a time
+     - targets-check fails on each with the item that names it, as it must
