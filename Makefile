@@ -9,7 +9,7 @@ SIGNOFF_CORES := 12
 # The bench and mutants beside the flow in CI.
 FUNCTION_CORES := 8
 
-.PHONY: ci model-check function early signoff own-checks
+.PHONY: ci model-check function early signoff release signoff-faults own-checks
 
 # CONTINUOUS INTEGRATION
 # The bench with coverage and mutants, the flow through placement and the project's own checks run side by side, and
@@ -40,8 +40,18 @@ signoff: $(SFN_BUILD)/6_final.gds
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/sfn_echo || status=1; \
-	$(MAKE) -k own-checks CLOCK_SPEF_SLOW=$(CURDIR)/build/signoff/sfn_echo/parasitics/slow_1p08V_125C.spef \
-	  CLOCK_SPEF_FAST=$(CURDIR)/build/signoff/sfn_echo/parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) -k own-checks CLOCK_SPEF_SLOW=$(SFN_ROOT)/build/signoff/sfn_echo/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_SPEF_FAST=$(SFN_ROOT)/build/signoff/sfn_echo/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# The release run, in the checkout of a finished make signoff. It also plants the faults that need the routed design.
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release
+
+# The faults group alone, as make signoff runs it, in a folder of its own.
+FAULTS_OUT = build/signoff/faults
+
+signoff-faults:
+	signoff run $(SIGNOFF_CONFIG) --only faults -j $(SIGNOFF_CORES) --out $(FAULTS_OUT)

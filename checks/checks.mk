@@ -1,19 +1,19 @@
 # LAYOUT CHECKS
 # Read after flow/flow.mk, which sets SFN_ROOT, SFN_BUILD and NUM_CORES.
-FINAL_ODB ?= $(SFN_BUILD)/6_final.odb
-FINAL_DEF ?= $(SFN_BUILD)/6_final.def
-FINAL_NETLIST ?= $(SFN_BUILD)/6_final.v
-FINAL_GDS ?= $(SFN_BUILD)/6_final.gds
-FLOORPLAN_ODB ?= $(SFN_BUILD)/2_1_floorplan.odb
-SCAN_PLAN ?= $(SFN_BUILD)/scan_chains.json
-CHECKS_WORK ?= $(SFN_BUILD)/checks
+FINAL_ODB = $(SFN_BUILD)/6_final.odb
+FINAL_DEF = $(SFN_BUILD)/6_final.def
+FINAL_NETLIST = $(SFN_BUILD)/6_final.v
+FINAL_GDS = $(SFN_BUILD)/6_final.gds
+FLOORPLAN_ODB = $(SFN_BUILD)/2_1_floorplan.odb
+SCAN_PLAN = $(SFN_BUILD)/scan_chains.json
+CHECKS_WORK = $(SFN_BUILD)/checks
 
-CLOCK_ODB ?= $(FINAL_ODB)
-CLOCK_SPEF_SLOW ?=
-CLOCK_SPEF_FAST ?=
-CLOCK_REPORT ?= $(CHECKS_WORK)/clock_report.txt
+CLOCK_ODB = $(FINAL_ODB)
+CLOCK_SPEF_SLOW =
+CLOCK_SPEF_FAST =
+CLOCK_REPORT = $(CHECKS_WORK)/clock_report.txt
 # A database before the clock tree, for the failing run.
-CLOCK_UNBUILT ?= $(SFN_BUILD)/3_3_detail.odb
+CLOCK_UNBUILT = $(SFN_BUILD)/3_3_detail.odb
 
 CHECK_TCL := openroad -no_init -threads $(NUM_CORES) -exit
 CHECK_PYTHON := openroad -python -exit

@@ -449,7 +449,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan plan.")
     parser.add_argument("--floorplan", type=Path, required=True, help="database of the floorplan stage")
     parser.add_argument("--placed", type=Path, required=True, help="placed database or DEF")
-    parser.add_argument("--build", type=Path, default=Path(os.environ.get("SFN_BUILD", "build/sfn_echo")))
+    parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--chains", type=Path, help="chain plan; default scan_chains.json in the build folder")
     parser.add_argument("--utilization", type=float, default=0.52)
     args = parser.parse_args()

@@ -155,7 +155,7 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--gds", type=Path, required=True)
     parser.add_argument("--floorplan", type=Path, required=True, help="database of the floorplan stage")
-    parser.add_argument("--build", type=Path, default=Path(os.environ.get("SFN_BUILD", "build/sfn_echo")))
+    parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--utilization", type=float, default=0.52, help="planned starting utilization")
     args = parser.parse_args()
 

@@ -1,6 +1,6 @@
 SFN_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
-SFN_BUILD ?= $(SFN_ROOT)/build/sfn_echo
-SFN_RTL ?= $(sort $(wildcard $(SFN_ROOT)/rtl/*.sv))
+SFN_BUILD = $(SFN_ROOT)/build/sfn_echo
+SFN_RTL = $(sort $(wildcard $(SFN_ROOT)/rtl/*.sv))
 
 include $(SFN_BUILD)/memory.mk
 

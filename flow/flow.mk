@@ -1,6 +1,10 @@
-SFN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-SFN_BUILD ?= $(SFN_ROOT)/build/sfn_echo
-SFN_RTL ?= $(sort $(wildcard $(SFN_ROOT)/rtl/*.sv))
+# PATHS
+# The sources and the build folder are always this checkout's own. Sign-off runs make in copies of the project, and
+# a make started from a recipe inherits the exported variables of the make above it, so these paths are never taken
+# from the environment or the command line.
+override SFN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+override SFN_BUILD := $(SFN_ROOT)/build/sfn_echo
+override SFN_RTL := $(sort $(wildcard $(SFN_ROOT)/rtl/*.sv))
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES := 6
@@ -130,14 +134,14 @@ $(SFN_BUILD)/5_4_eco.odb: $(SFN_BUILD)/5_3_eco.odb $(SFN_BUILD)/5_4_extract_slow
 # DATAPATH REPORT
 # Worst path and wire length of the accumulator's read, write and copy legs on one stage's database, by hand, for
 # example make datapath-report REPORT_STAGE=5_1_grt.
-REPORT_STAGE ?= 5_1_grt
+REPORT_STAGE = 5_1_grt
 datapath-report:
 	REPORT_STAGE=$(REPORT_STAGE) $(OPENROAD) -log $(SFN_BUILD)/datapath_$(REPORT_STAGE).log $(SFN_ROOT)/flow/datapath_report.tcl
 
 # FINAL VIEWS
 # The final views come from the second ECO round. FINAL_FROM names another routed database (5_3_eco, 5_2_route) for
 # a run whose round did not converge; such a run names it in its record.
-FINAL_FROM ?= 5_4_eco
+FINAL_FROM = 5_4_eco
 export FINAL_FROM
 $(SFN_BUILD)/6_final.odb $(SFN_BUILD)/6_final.def $(SFN_BUILD)/6_final.v &: $(SFN_BUILD)/$(FINAL_FROM).odb $(SFN_BUILD)/inputs/final.sha
 	QT_QPA_PLATFORM=offscreen $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/6_final.log $(SFN_ROOT)/flow/final.tcl
@@ -181,7 +185,7 @@ ci-flow: $(SFN_BUILD)/3_2_stitch.odb
 
 floorplan-check: $(SFN_BUILD)/3_3_detail.odb
 	openroad -python -exit $(SFN_ROOT)/checks/floorplan_check.py \
-	  --floorplan $(SFN_BUILD)/2_1_floorplan.odb --placed $(SFN_BUILD)/3_3_detail.odb
+	  --floorplan $(SFN_BUILD)/2_1_floorplan.odb --placed $(SFN_BUILD)/3_3_detail.odb --build $(SFN_BUILD)
 
 # The check must also fail once the filter is taken out of the memory list.
 withdrawn-check:

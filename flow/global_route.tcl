@@ -16,23 +16,21 @@ proc report_slack {label} {
   }
 }
 
-# Global routing runs with -allow_congestion, so that a congested result is written and can be read. The overflow is
-# taken from the router's own total line: the first route must print one, and each later incremental route or antenna
-# repair that prints one replaces it. The stage fails at its end while any overflow is left.
+# Global routing runs with -allow_congestion, so that a congested result is written and can be read. Every route
+# runs with -verbose, since only then does an incremental route print the router's congestion report, and the
+# overflow is read from that report's total line each time. A route without a total line stops the stage. The stage
+# fails at its end while any overflow is left.
 set ::overflow ""
 proc routed {label script} {
   utl::teeStringBegin
   uplevel #0 $script
   set log [utl::teeStringEnd]
   set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log]
-  if {[llength $totals]} {
-    set ::overflow [lindex $totals end]
-    puts "$label: overflow $::overflow"
-  } elseif {$::overflow eq ""} {
+  if {![llength $totals]} {
     error "$label: no overflow total in the router's report"
-  } else {
-    puts "$label: the router printed no total; overflow stays $::overflow"
   }
+  set ::overflow [lindex $totals end]
+  puts "$label: overflow $::overflow"
 }
 
 # GLOBAL ROUTING
@@ -66,7 +64,7 @@ proc reroute_moved {} {
   global_route -start_incremental
   join_channel
   detailed_placement
-  routed "incremental route" {global_route -end_incremental -allow_congestion}
+  routed "incremental route" {global_route -end_incremental -allow_congestion -verbose}
   estimate_parasitics -global_routing
 }
 repair_design -slew_margin 10 -cap_margin 10
@@ -81,7 +79,13 @@ report_slack "hold repaired"
 
 # ANTENNAS
 # Diodes go in beside the gates of each net over the ratio, with a margin of 30%, and their nets are routed again.
-routed "antenna repair" {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30}
+# The repair reroutes them without a congestion report, so an incremental route with nothing left to route follows
+# it for the count.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+routed "antenna repair" {
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion -verbose
+}
 check_antennas -report_file $build/5_1_antennas.rpt
 
 estimate_parasitics -global_routing

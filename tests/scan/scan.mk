@@ -1,8 +1,8 @@
 .PHONY: scan-sim scan-sim-bad
 
 # SCAN SHIFT SIMULATION
-SCAN_NETLIST ?= $(SFN_BUILD)/6_final.v
-SCAN_CHAINS ?= $(SFN_BUILD)/scan_chains.json
+SCAN_NETLIST = $(SFN_BUILD)/6_final.v
+SCAN_CHAINS = $(SFN_BUILD)/scan_chains.json
 SCAN_BUILD := $(SFN_BUILD)/scan
 SCAN_BENCH := $(SFN_ROOT)/tests/scan/scan_tb.sv
 SCAN_TOOL := python3 $(SFN_ROOT)/tests/scan/scan_chains.py

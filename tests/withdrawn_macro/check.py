@@ -10,7 +10,7 @@ from pathlib import Path
 WITHDRAWN = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 REPLACED = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 WRAPPER = "sram_512x64"
-ROOT = Path(__file__).resolve().parents[2]
+ROOT = Path(__file__).absolute().parents[2]
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
 
 

@@ -3,7 +3,7 @@
 # FOUR-STATE RESET CHECK
 XPROP_BUILD := $(SFN_BUILD)/xprop
 XPROP_BENCH := $(SFN_ROOT)/tests/xprop/xprop_tb.sv
-XPROP_RTL ?= $(addprefix $(SFN_ROOT)/,$(shell python3 -c \
+XPROP_RTL = $(addprefix $(SFN_ROOT)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SFN_ROOT)/design.json))
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
