@@ -31,6 +31,7 @@ proc routed {label script} {
   }
   set ::overflow [lindex $totals end]
   puts "$label: overflow $::overflow"
+  return $log
 }
 
 # GLOBAL ROUTING
@@ -79,13 +80,7 @@ report_slack "hold repaired"
 
 # ANTENNAS
 # Diodes go in beside the gates of each net over the ratio, with a margin of 30%, and their nets are routed again.
-# The repair reroutes them without a congestion report, so an incremental route with nothing left to route follows
-# it for the count.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-routed "antenna repair" {
-  global_route -start_incremental
-  global_route -end_incremental -allow_congestion -verbose
-}
 check_antennas -report_file $build/5_1_antennas.rpt
 
 estimate_parasitics -global_routing
@@ -95,6 +90,18 @@ report_design_area
 
 write_guides $build/5_1_route.guide
 write_db $build/5_1_grt.odb
+
+# OVERFLOW AFTER THE ANTENNA REPAIR
+# The repair reroutes its nets without a congestion report, so an incremental route with nothing left to route prints
+# the count. It runs after the database is written, because it saves every guide again under new numbers. A count
+# route that reroutes any net would leave the written routes behind the counted ones, so it stops the stage.
+set log [routed "antenna repair" {
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion -verbose
+}]
+if {[regexp {rerouting (\d+) nets} $log -> rerouted] && $rerouted > 0} {
+  error "antenna repair: the count route rerouted $rerouted nets after 5_1_grt.odb was written"
+}
 
 # Detailed routing starts only from a global route without overflow.
 if {$::overflow != 0} {
