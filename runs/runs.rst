@@ -267,7 +267,7 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - -0.038 (fast, 4 A_BIST_BM pins)
      -
      - routing, antenna, grid, ir and lvs pass
-     - 
+     -
      - signoff.rst
    * - eco-probe
      - first pass of the ECO's router on route-11, with and without extraction in the session
@@ -787,3 +787,33 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 1,678,993 in cells
      - signoff.rst
 
+   * - faults-0
+     - sign-off's faults group from make on 1.0's flow (55b5477) with a copy of rec-6's build: 2 of 3, the copies'
+       make built in the real build folder
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+   * - faults-1 to faults-4
+     - the same on d3fd5ed, the fourth with the real build's paths in the environment: 3 of 3 each, real build folder
+       unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+   * - grt-check
+     - the global route stage of 27dd0d0 and d3fd5ed, and of one change each, on rec-6's repaired database: d3fd5ed
+       reads all five overflow figures and writes rec-6's database and guides byte for byte
+     - +0.104
+     -
+     - -0.086 (fast)
+     - 0
+     -
+     - 2,749,189 in cells (63%)
+     - routing.rst

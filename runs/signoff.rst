@@ -891,3 +891,93 @@ All 13 faults failed their check as they must, the ten that need the routed desi
 The lock check is not applicable in a clone outside the project's folder. A lock-only run in the project's folder on
 the same locked files passed (2 of 2 items).
 
+
+faults-0 to faults-4: sign-off's faults in their own copies
+-----------------------------------------------------------
+
+Sign-off plants each fault in a copy of the project and runs the fault's command there. The command of the three
+faults that every sign-off run plants is a make target (``make xprop`` twice and ``make withdrawn-check``). When
+sign-off itself ran from the ``signoff`` recipe, the make in each copy inherited the environment of the make above
+it, in which flow/flow.mk had exported SFN_BUILD as the checkout's absolute build path, and took it, since SFN_BUILD
+was set with ``?=``. The faults then built in the checkout's real build folder. The two xprop faults each remove and
+make again build/sfn_echo/xprop/rtl, so one could lose its folder or its log to the other, and the faults group
+failed or passed by timing. rec-6 passed it. The release run of 1.0 was started from a shell (release-1), so it did
+not inherit the path.
+
+We went through every make target, stage script, check script and fault command for a build or source path taken
+from the environment or written absolute:
+
+- flow/flow.mk took SFN_BUILD and SFN_RTL from the environment (``?=``) and SFN_ROOT from the command line. All three
+  are now set from the makefile's own place with ``override``, so neither the environment nor a command line that
+  make passes on to a copy can move them. FINAL_FROM and REPORT_STAGE are plain assignments, which the command line
+  can still set.
+- checks/checks.mk (13 paths), tests/scan/scan.mk (2) and tests/xprop/xprop.mk (XPROP_RTL) used ``?=``. They are now
+  plain assignments, so only a command line sets them, as the targets_withdrawn_def fault does with a relative path.
+- flow/config.mk, which the synthesis step reads, used ``?=`` for SFN_BUILD and SFN_RTL. The synthesis recipe always
+  passes both on the command line, so the environment never reached it, and the lines are plain assignments now.
+- checks/targets.py and checks/floorplan_check.py fell back to SFN_BUILD from the environment when --build was left
+  out, and the placed floorplan check in flow/flow.mk left it out. --build is now required and given by every
+  target.
+- tests/withdrawn_macro/check.py found the checkout through ``Path.resolve``, which follows links, and now through
+  ``Path.absolute``.
+- The stage scripts and checks/clock_report.tcl read SFN_ROOT and SFN_BUILD from the environment that make exports,
+  which is now always the running checkout's own.
+- The fault commands in signoff/sfn_echo.toml name only relative paths, and their build steps run from the copy's
+  root. None names the checkout's folder.
+- FLOW_HOME and PDK_ROOT still come from the environment when it sets them, since they are the machine's tool and
+  kit locations. The read-back scripts in tests/integration take their paths from the environment too. They run by
+  hand with the paths written out (runs/handoff.rst), and no make target or fault runs them.
+
+make signoff-faults runs the faults group alone as make signoff runs it, from make at the sign-off count of 12
+threads, with a folder of its own. make release runs the release sign-off from make.
+
+All runs below used a fresh clone with build/ linked to a folder holding a copy of rec-6's build, as a user's
+checkout would. Before and after each run we listed the real build folder with the size, modification time and
+SHA-256 of each of its 355 files (sign-off's output folders aside) and compared the listings.
+
+.. list-table:: faults-0 to faults-4
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Faults group
+     - Real build folder
+   * - faults-0
+     - 55b5477 (1.0's flow)
+     - FAIL, 2 of 3: xprop_state_reset exited with 2 and did not print ``ahb_hreadyout=x``
+     - 174 files written in withdrawn/ and xprop/rtl, 22 of them with new content
+   * - faults-1
+     - d3fd5ed
+     - PASS, 3 of 3, 15 s
+     - listing unchanged
+   * - faults-2
+     - d3fd5ed
+     - PASS, 3 of 3, 16 s
+     - listing unchanged
+   * - faults-3
+     - d3fd5ed
+     - PASS, 3 of 3, 14 s
+     - listing unchanged
+   * - faults-4
+     - d3fd5ed, with SFN_BUILD, SFN_ROOT, SFN_RTL, FINAL_ODB, SCAN_NETLIST and XPROP_RTL set in the environment to the
+       real build's files or to nothing
+     - PASS, 3 of 3, 17 s
+     - listing unchanged
+
+Three runs at 27dd0d0, which differs from d3fd5ed only in the global route script, also passed 3 of 3 (19 to 20 s)
+with the listing unchanged.
+
+faults-0 reproduces the failure. Its logs show the copy's make working in the checkout's folder::
+
+    make[1]: Entering directory '/var/tmp/signoff-wtchaqhu/ft'
+    iverilog ... -o /var/cache/sfn_echo/ft/build/sfn_echo/xprop/rtl/xprop.vvp ...
+    xprop: FAIL, fail (/var/cache/sfn_echo/ft/build/sfn_echo/xprop/rtl)
+
+In faults-1 to faults-4 each copy's make builds in the copy, here in faults-4 with the real build's path in its
+environment::
+
+    iverilog ... -o /var/tmp/signoff-6n84rtm0/ft/build/sfn_echo/xprop/rtl/xprop.vvp ...
+    python3 /var/tmp/signoff-8twfbsq9/ft/tests/withdrawn_macro/check.py --work /var/tmp/signoff-8twfbsq9/ft/build/...
+
+No log of faults-1 to faults-4 names the checkout's build folder. The release faults can run only in a whole
+release run, since a release refuses ``--only``, so they ran from make in release-2 below.
