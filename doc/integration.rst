@@ -7,7 +7,9 @@ and the scan controller on the south edge. The figures below are from signoff-11
 run of record rec-6 (one ``make signoff`` from a clean clone at commit 831abb2), or were measured on that run's copy
 of the rec-6 database, netlist and timing reports, as each table says. signoff-11 ends SIGNOFF PASS in both modes at
 the slow, typical and fast corners. The tightest margins inside the block are +0.113 ns of setup at the slow corner
-and +0.042 ns of hold at the fast corner, and every port path meets its budget at every corner.
+and +0.042 ns of hold at the fast corner, and every port path meets its budget at every corner. Release 1.0.1 (commit
+d3fd5ed) changes only the flow. Its run of record rec-7 rebuilt the same layout and views, and its sign-off run
+signoff-12 gave the same figures, so the notes hold for 1.0.1 as they stand.
 
 Outline and pins
 ----------------
