@@ -150,3 +150,7 @@ instance of it stops synthesis and floorplanning.
    * - release-1 faults check
      - a 2048x64 in rec-6's netlist, in its DEF and in its GDS, one at a time
      - targets-check fails on each with the item that names it, as it must
+
+Release 1.0.1 has 1.0's layout. In its run of record rec-7, withdrawn-check gave 5 passed and targets-check 9 passed
+(own-12), and the same faults failed their checks as they must, each in its own copy of the project (signoff-12 and
+release-2).

@@ -817,3 +817,41 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      - 2,749,189 in cells (63%)
      - routing.rst
+   * - rec-7
+     - make signoff on a clean clone of d3fd5ed (release 1.0.1), build/ linked to an empty folder: every stage equal to
+       rec-6's, layout byte for byte 1.0's
+     - +0.104 at global route
+     -
+     - -0.086 at global route (fast)
+     - 0
+     - 0 routing, 0 antenna nets
+     - 2,749,189 in cells (63%) at global route
+     - routing.rst
+   * - signoff-12
+     - sign-off step of rec-7 (``--record``), faults from make: SIGNOFF PASS, runs/signoff.csv unchanged
+     - +0.113
+     - 0
+     - +0.042 (fast)
+     -
+     - 0 DRC markers, 0 antenna nets
+     - 1,678,993 in cells
+     - signoff.rst
+   * - own-12
+     - own checks of rec-7's ``make signoff``: all pass, each spoiled input fails
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+   * - release-2
+     - ``make release`` on rec-7 at d3fd5ed: SIGNOFF PASS, 13 of 13 faults fail their check as they must, each in its
+       own copy
+     - +0.113
+     - 0
+     - +0.042 (fast)
+     -
+     - 0 DRC markers, 0 antenna nets
+     - 1,678,993 in cells
+     - signoff.rst
