@@ -19,26 +19,47 @@ foreach inst [memory_instances $memories] {
 }
 
 # GATE CLONES
-# A gate whose registers spread over more than the span below gets a clone for each part of them, found by halving
-# the group along its longer side until each part is within the span or holds at most 16 registers. Each clone shares
-# the gate's clock, enable and test enable and stands at the centre of its part, so that every gated subtree stays
-# local and shallow.
-proc split_sinks {sinks span} {
+# A gate whose registers spread over more than 100 um gets a clone for each part of them, found by halving the
+# group along its longer side. A part stops splitting once it is within 100 um or holds at most 16 registers, but
+# never while it spans more than 250 um or reaches across an SRAM. Sixteen bank control registers on both sides of
+# the lower accumulator bank row shared one clone in trial-1, and their leaf wire ran round the banks to 4.48 ns.
+# Each clone shares the gate's clock, enable and test enable and stands at the centre of its part, so that every
+# gated subtree stays local and shallow.
+set clone_macros {}
+foreach memory [memory_instances $memories] {
+  set box [$memory getBBox]
+  lappend clone_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc reaches_across_macro {x1 y1 x2 y2 macros} {
+  foreach box $macros {
+    lassign $box macro_x1 macro_y1 macro_x2 macro_y2
+    if {$x1 < $macro_x2 && $x2 > $macro_x1 && $y1 < $macro_y2 && $y2 > $macro_y1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc split_sinks {sinks span longest macros} {
   set xs [lmap it $sinks {lindex [$it getAvgXY] 1}]
   set ys [lmap it $sinks {lindex [$it getAvgXY] 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= 16 || max($width, $height) <= $span} {
+  set x1 [tcl::mathfunc::min {*}$xs]
+  set y1 [tcl::mathfunc::min {*}$ys]
+  set x2 [tcl::mathfunc::max {*}$xs]
+  set y2 [tcl::mathfunc::max {*}$ys]
+  set size [expr {max($x2 - $x1, $y2 - $y1)}]
+  set local [expr {[llength $sinks] <= 16 || $size <= $span}]
+  if {[llength $sinks] == 1 || ($local && $size <= $longest && ![reaches_across_macro $x1 $y1 $x2 $y2 $macros])} {
     return [list $sinks]
   }
-  set index [expr {$width >= $height ? 1 : 2}]
+  set index [expr {$x2 - $x1 >= $y2 - $y1 ? 1 : 2}]
   set sorted [lsort -integer -index 1 [lmap it $sinks {list $it [lindex [$it getAvgXY] $index]}]]
   set half [expr {[llength $sorted] / 2}]
   set first [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]
   set second [lmap item [lrange $sorted $half end] {lindex $item 0}]
-  return [concat [split_sinks $first $span] [split_sinks $second $span]]
+  return [concat [split_sinks $first $span $longest $macros] [split_sinks $second $span $longest $macros]]
 }
 set clone_span [expr {100 * $micron}]
+set clone_longest [expr {250 * $micron}]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set cloned 0
 set clones 0
@@ -48,7 +69,7 @@ foreach inst [$block getInsts] {
   }
   set gated_net [[$inst findITerm GCLK] getNet]
   set sinks [lmap it [$gated_net getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}]
-  set parts [split_sinks $sinks $clone_span]
+  set parts [split_sinks $sinks $clone_span $clone_longest $clone_macros]
   if {[llength $parts] < 2} {
     continue
   }
@@ -285,6 +306,121 @@ foreach item $branch_registers {
   $leaf_net setSigType CLOCK
 }
 puts "clock leaves: [llength $branch_registers] branch nets gave their registers across a macro a leaf buffer"
+
+# SKEW TRIM
+# The tree builder balances the gated subtrees against the free registers only coarsely, and a few groups come out
+# well ahead of the rest (the bist_sel registers 0.29 ns ahead of the mean on trial-1's placement). Every subtree
+# whose registers all arrive more than 0.35 ns ahead of the late end of the tree, and whose latest register can take
+# one more stage, gets a buffer in front of it, one stage a round. The late end is the 99.9th percentile, so that a
+# handful of late registers does not set it.
+proc subtree_span {net arrivals} {
+  set low 1e9
+  set high -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $arrivals [$inst getName]]} {
+      set time [dict get $arrivals [$inst getName]]
+      set low [expr {min($low, $time)}]
+      set high [expr {max($high, $time)}]
+    } elseif {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} {
+      set output [[$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]] getNet]
+      if {$output ne "NULL"} {
+        lassign [subtree_span $output $arrivals] sub_low sub_high
+        set low [expr {min($low, $sub_low)}]
+        set high [expr {max($high, $sub_high)}]
+      }
+    }
+  }
+  return [list $low $high]
+}
+proc trim_subtree {net arrivals floor ceiling} {
+  set pads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $arrivals [$inst getName]]} {
+      set time [dict get $arrivals [$inst getName]]
+      if {$time < $floor} {
+        lappend pads $iterm
+      }
+      continue
+    }
+    if {![string match sg13g2_buf_* $master] && $master ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set output [[$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lassign [subtree_span $output $arrivals] low high
+    if {$low >= $floor} {
+      continue
+    }
+    if {$high < $ceiling} {
+      lappend pads $iterm
+    } else {
+      trim_subtree $output $arrivals $floor $ceiling
+    }
+  }
+  if {[llength $pads]} {
+    lappend ::trim_pads [list $net $pads]
+  }
+}
+set trim_stage 0.10
+set padded 0
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    set seen [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $seen core_clk slow]} {
+      continue
+    }
+    set time [expr {1e9 * [dict get $seen core_clk slow]}]
+    dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] $time
+    lappend times $time
+  }
+  set times [lsort -real $times]
+  set late [lindex $times [expr {int(0.999 * ([llength $times] - 1))}]]
+  set floor [expr {$late - 0.35}]
+  set ::trim_pads {}
+  trim_subtree [[[$block findInst clock_input_buffer_core_clk] findITerm X] getNet] $arrivals $floor \
+    [expr {$late - $trim_stage}]
+  puts "skew trim: round $round, late end [format %.3f $late] ns, [llength $::trim_pads] pads ahead of [format %.3f $floor] ns"
+  if {![llength $::trim_pads]} {
+    break
+  }
+  foreach item $::trim_pads {
+    lassign $item net iterms
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {double($sum_x) / [llength $iterms] / $micron}] [expr {double($sum_y) / [llength $iterms] / $micron}]]
+    set loads [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set arguments [list -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location -buffer_name clock_trim_ \
+      -net_name clock_trim_net_]
+    if {[llength $loads] > 1} {
+      lappend arguments -net [get_nets [$net getName]]
+    }
+    insert_buffer {*}$arguments
+    [[lindex $iterms 0] getNet] setSigType CLOCK
+    incr padded
+  }
+}
+puts "skew trim: $padded buffers"
 
 # LEGALIZATION
 estimate_parasitics -placement
