@@ -667,9 +667,16 @@ The trunk of the core_clk register tree, from the input buffer down to its fourt
 of twice the width and spacing on Metal2 to Metal5 and twice the spacing on TopMetal1.
 
 The clock gates are sinks of the ungated tree and roots of their own. The placer spreads a gate's registers by their
-data, so before the tree is built a gate whose registers lie more than 100 um apart is cloned: its registers are
-halved along the longer side until each part spans 100 um or holds 16 registers at most, and each part gets a copy of
-the gate at its centre, with the same clock, enable and test enable. Every gated subtree is then local.
+data, so before the tree is built a gate whose registers lie more than 100 um apart is cloned. Its registers are
+halved along the longer side until each part spans 100 um or holds 16 registers at most. A part is halved further
+while it spans more than 250 um or its registers lie on both sides of an SRAM, since a leaf wire across a bank row
+runs round the banks. Each part gets a copy of the gate at its centre, with the same clock, enable and test enable.
+Every gated subtree is then local.
+
+The tree builder balances gated subtrees against free registers only coarsely. Once the tree is built, each
+subtree whose registers all arrive more than 0.35 ns ahead of the late end of the core_clk tree (its 99.9th
+percentile at the slow corner, on placement parasitics) gets an sg13g2_buf_4 in front of it, one stage a round for
+six rounds at most, as long as its latest register stays 0.1 ns inside the late end.
 
 The SRAM A_CLK pins are not sinks of the register tree. The banks of each role hang on a branch of their own: a tap
 buffer beside the core_clk input buffer, fed like it from the clock pin's net, repeaters to an sg13g2_buf_16 driver

@@ -400,3 +400,84 @@ registers in the two bank channels are among the latest registers of 1.0's tree 
 pins lead them by more than they lead the mean. Sign-off's setup and hold at the SRAM pins passed on that layout
 (signoff-12), so the wider lead cost no timing there, but 1.0 did not hold the specification's band against the
 registers at the pins. This is listed as a weakness of release 1.0.
+
+tree-3: clones kept on one side of every bank, and a skew trim
+--------------------------------------------------------------
+
+In trial-1's routed layout the latest registers (4.48 ns) were 48 bank control registers behind one clone of the
+accumulator's control gate. The clone rule stopped at 16 registers, and those 16 lay on both sides of the lower
+accumulator bank row, up to 700 um apart, so their leaf wire ran round the banks. tree-3 built trees on trial-1's
+placement (the gated RTL of 120049e) with other clone rules, and measured every register's core_clk arrival at the
+slow corner on placement estimates. The clock group is OpenSTA's ``report_power`` at default activity, for comparing
+the variants with each other only.
+
+.. list-table:: tree-3, core_clk registers, slow corner (ns); clock group in mW at default activity
+   :header-rows: 1
+
+   * - Variant
+     - Clone rule and options
+     - Clones
+     - Insertion min / mean / max
+     - Skew
+     - Clock group
+   * - gK3 (main's tree before)
+     - within 100 um or 16 registers at most
+     - 566
+     - 1.955 / 2.246 / 2.532
+     - 0.577
+     - 70.6
+   * - nA
+     - as gK3, but never across an SRAM or over 250 um
+     - 875
+     - 2.045 / 2.331 / 2.541
+     - 0.496
+     - 81.9
+   * - nB
+     - nA with sg13g2_buf_16 leaves
+     - 875
+     - 2.037 / 2.305 / 2.571
+     - 0.534
+     - 84.9
+   * - nC
+     - at most 8 registers a clone, never across an SRAM or over 250 um
+     - 1,578
+     - 2.047 / 2.327 / 2.538
+     - 0.491
+     - 111
+   * - nE
+     - nA, then one buffer in front of each register group 0.35 ns ahead of the late end (33 buffers)
+     - 875
+     - 2.166 / 2.332 / 2.541
+     - 0.376
+     - 82.1
+   * - nG (main now)
+     - nA, then the subtree trim (5 buffers)
+     - 875
+     - 2.173 / 2.337 / 2.527
+     - 0.355
+     - 82.0
+   * - nF
+     - at most 8 registers within 80 um a clone, no tree below the gates (``-clk_nets`` with the three clock
+       nets), then the subtree trim (62 buffers in six rounds)
+     - 2,925
+     - 2.191 / 2.395 / 2.574
+     - 0.383
+     - 45.1
+
+The rule that keeps every part on one side of each bank and within 250 um took the skew from 0.577 to 0.496 ns but
+added 0.085 ns of mean insertion, since it makes 309 more clones and the tree to the gates grows. Larger leaves (nB)
+and smaller clones (nC) changed neither figure much. The early end of nA was a few groups hung directly on branch
+buffers (u_bist.select, 2.045 ns) and free leaves north of the lower accumulator bank row, 1% of the registers
+below 2.18 ns. A buffer in front of each early group (nE) or of each early subtree (nG) lifted that end to 2.17 ns;
+the subtree form needs 5 buffers where the group form needs 33. nG is main's tree.
+
+The clock paths read on nA and nE show where the insertion comes from. A gated register sits about 13 buffers below the clock pin:
+the input buffer, six levels of the tree to the gates with a repeater pair at two of them, the leaf, the gate, and
+two levels below the gate. The tree builder pads every shallower branch with buffers to that depth, so the free
+registers' tree starts behind a chain of seven delay buffers (0.75 ns), and on nE 92% of all registers carry one to
+three such buffers. The mean insertion is therefore set by the gated branches' depth. nF removed the two levels below the
+gates by having the tree builder build only the three clock nets, so that each gate drives its registers directly:
+the clock buffers fell from 4,346 to 1,310 and the clock group at default activity from 82 to 45 mW. But the gates'
+own delay then came out unbalanced, the trim had to pad the free registers by up to six stages, and each round moved
+the late end up (2.321 to 2.546 ns), so the mean insertion rose to 2.395 ns. None of these trees has less insertion
+than release 1.0's tree (2.041 ns at global route, 2.207 ns on signoff-12's parasitics).

@@ -941,3 +941,23 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - power_estimate.rst
+   * - tree-3
+     - clone rules and a skew trim on trial-1's placement: nG (main's tree) 0.355 ns of skew and 2.337 ns of mean
+       insertion on placement estimates, against 0.577 and 2.246 ns for gK3
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - logic-1
+     - sign-off's gatesim, equiv, rtl, structure, crossings and size on trial-1's synthesized and routed netlists:
+       all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
