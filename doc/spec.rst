@@ -685,8 +685,10 @@ brings the branch to the mean arrival of its banks' read registers less 0.80 ns 
 residual banks). That is the macro clock lead of the SRAM timing above, taken against the registers at the bank's
 own DOUT pins, since behind clock gates they need not arrive with the mean of all registers. The chain is sized on
 the unplaced buffers and trimmed on the legal placement, where its buffers spread. After routing, the ECO stage
-measures each branch's lead on the extracted wires and takes delay stages out of a chain whose lead is short of the
-band (runs record the figures). A_BIST_CLK stays on the
+measures each bank's lead on the extracted wires. It takes stages out of a role's chain, one at a time, until the
+role's shortest bank reaches the target (or adds them while that bank is over the band), and then puts a stage
+ahead of the leaf of each bank that still leads by more than 0.87 ns, one per pass, since the banks of one role
+lead their own read registers by different amounts. A_BIST_CLK stays on the
 register tree, since BIST is timed with the registers of the BIST port.
 
 The scan chains are stitched by location after global placement. The core chains take the core domain's scan flops

@@ -126,9 +126,8 @@ proc delay_input {input name} {
   $input connect $next
 }
 
-# Behind a bank that is short of the band, a near repeater is taken out. A bank that leads by more than the band gets
-# stages ahead of its leaf, one per pass on the routed wires. The band's top is 0.87 ns at the slow corner, since the
-# fast lead is 0.46 times the slow one and the fast band ends at 0.4 ns.
+# Behind a bank that is short of the band, a near repeater is taken out first. The band's top is 0.87 ns at the slow
+# corner, since the fast lead is 0.46 times the slow one and the fast band ends at 0.4 ns.
 set lead_high 0.87
 set clock_changes 0
 foreach group {accumulator residual pilot} {
@@ -145,7 +144,47 @@ foreach group {accumulator residual pilot} {
 if {$clock_changes} {
   read_parasitics
 }
-for {set pass 0} {$pass < 4} {incr pass} {
+
+# The banks of one role lead their own read registers by different amounts, since those registers sit behind
+# different gate clones (trial-1: residual banks 0.501 to 0.699 ns). The role's delay chain is therefore trimmed, one
+# stage at a time on the routed wires, until its shortest bank reaches the role's target, and a role whose shortest
+# bank is over the band gains stages ahead of its driver. The banks that then lead by more than the band get stages
+# ahead of their own leaf, one per pass.
+proc shortest_lead {group} {
+  sta::worst_slack_cmd max
+  return [tcl::mathfunc::min {*}[lmap pin [macro_clock_pins $group] {pin_lead $pin}]]
+}
+foreach group {accumulator residual pilot} {
+  set target [dict get $macro_clock_lead $group]
+  set shortest [shortest_lead $group]
+  set driver_pin [[$block findInst "macro_clock_${group}_driver"] findITerm A]
+  set trimmed 0
+  while {$shortest + $stage_delay / 2 < $target} {
+    set chain_net [$driver_pin getNet]
+    if {![string match "macro_clock_${group}_delay_*" [$chain_net getName]]} {
+      break
+    }
+    set stage_buffer [[$chain_net getFirstOutput] getInst]
+    set previous [[$stage_buffer findITerm A] getNet]
+    $driver_pin disconnect
+    odb::dbInst_destroy $stage_buffer
+    odb::dbNet_destroy $chain_net
+    $driver_pin connect $previous
+    incr trimmed
+    read_parasitics
+    set shortest [shortest_lead $group]
+  }
+  set added 0
+  while {$shortest > $lead_high && $added < 4} {
+    delay_input $driver_pin "macro_clock_${group}_delay_${round}_$added"
+    incr added
+    read_parasitics
+    set shortest [shortest_lead $group]
+  }
+  puts "macro clock: $group shortest lead [format %.3f $shortest] ns routed, $trimmed delay stages taken out, $added added"
+  incr clock_changes [expr {$trimmed + $added}]
+}
+for {set pass 0} {$pass < 6} {incr pass} {
   set long_pins {}
   foreach group {accumulator residual pilot} {
     foreach pin [macro_clock_pins $group] {
@@ -167,50 +206,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   read_parasitics
 }
-
-# A branch whose mean lead is short of its role's target then loses stages from the end of its delay chain, about
-# 0.09 ns each at the slow corner, as long as no bank goes over the band, and a branch whose mean lead is over the
-# band gains stages ahead of its driver, one at a time. A branch without a chain keeps a short lead.
-proc mean_lead {group} {
-  sta::worst_slack_cmd max
-  set leads {}
-  foreach pin [macro_clock_pins $group] {
-    lappend leads [pin_lead $pin]
-  }
-  return [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
-}
 foreach group {accumulator residual pilot} {
-  set lead [mean_lead $group]
-  set longest [tcl::mathfunc::max {*}[lmap pin [macro_clock_pins $group] {pin_lead $pin}]]
-  set driver_pin [[$block findInst "macro_clock_${group}_driver"] findITerm A]
-  set trimmed 0
-  set wanted [expr {int(round(([dict get $macro_clock_lead $group] - $lead) / $stage_delay))}]
-  while {$trimmed < $wanted && $longest + ($trimmed + 1) * $stage_delay <= $lead_high} {
-    set chain_net [$driver_pin getNet]
-    if {![string match "macro_clock_${group}_delay_*" [$chain_net getName]]} {
-      break
-    }
-    set stage_buffer [[$chain_net getFirstOutput] getInst]
-    set previous [[$stage_buffer findITerm A] getNet]
-    $driver_pin disconnect
-    odb::dbInst_destroy $stage_buffer
-    odb::dbNet_destroy $chain_net
-    $driver_pin connect $previous
-    incr trimmed
-  }
-  if {$trimmed} {
-    read_parasitics
-    set lead [mean_lead $group]
-  }
-  set added 0
-  while {$lead > $lead_high && $added < 4} {
-    delay_input $driver_pin "macro_clock_${group}_delay_${round}_$added"
-    incr added
-    read_parasitics
-    set lead [mean_lead $group]
-  }
-  puts "macro clock: $group mean lead [format %.3f $lead] ns routed, $trimmed delay stages taken out, $added added"
-  incr clock_changes [expr {$trimmed + $added}]
+  set leads [lmap pin [macro_clock_pins $group] {format %.3f [pin_lead $pin]}]
+  puts "macro clock: $group leads $leads ns routed"
 }
 
 # CLOCK PIN SLEW
