@@ -383,7 +383,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "nwell keep-out: $fill_removed fill cells taken out"
-detailed_route {*}$route_arguments
+route_with_retries $route_arguments
 
 # ANTENNAS
 # The rerouted nets can go over the antenna ratio (87 nets after the first round on the fenced layout, eco-6), so

@@ -125,6 +125,55 @@ proc join_channel_edge {region} {
   puts "accumulator channel: $joined cells on its edge joined"
 }
 
+# ROUTE WITH RETRIES
+# A short between two signal nets can outlast every pass of the detailed router: after the first ECO round's diodes,
+# two nets on TopMetal1 over the lower accumulator bank row kept their shorts through 30 iterations (rec-8a). Nets
+# still named in the router's report lose their wires and get new global routes, and the router runs again, twice
+# at most.
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  close $file
+  return $nets
+}
+proc route_with_retries {route_arguments} {
+  detailed_route {*}$route_arguments
+  set report [lindex $route_arguments [expr {[lsearch $route_arguments -output_drc] + 1}]]
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    set nets [violation_nets $report]
+    if {![llength $nets]} {
+      return
+    }
+    puts "route: [llength $nets] nets in violations lose their wires, attempt $attempt: [lmap net $nets {$net getName}]"
+    global_route -start_incremental
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_arguments
+  }
+  puts "route: [llength [violation_nets $report]] nets still in violations"
+}
+
 # Nets that the routed wires put over the antenna ratio get diodes, in room freed by taking the fill out, and are
 # routed again, for the given number of rounds at most; each round is a full pass of the detailed router (about
 # 15 minutes here). The count at the end goes to the stage's log and report.
@@ -151,7 +200,7 @@ proc repair_routed_antennas {stage route_arguments rounds} {
     puts "antennas: [unroute_changed_nets $before] nets changed by the diodes"
     global_route -end_incremental
     place_fill
-    detailed_route {*}$route_arguments
+    route_with_retries $route_arguments
   }
   set nets [antenna_nets $::build/${stage}_antennas.rpt]
   puts "antennas: $nets nets over the ratio at the end of the stage"

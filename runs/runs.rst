@@ -961,3 +961,23 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - signoff.rst
+   * - rec-8a
+     - clean make signoff for 1.1's views (3ec7ec6, ECO of 4c0eb90): through detailed routing and the first ECO
+       round's repair; stopped in its antenna route with 2 shorts on TopMetal1 after 20 passes
+     - -1.071 routed before the ECO (-0.189 at global route)
+     -
+     - -0.031 routed before the ECO (fast)
+     - 0
+     - 2 shorts left in the stopped route
+     -
+     - routing.rst
+   * - rtest
+     - the retry of flow/routing.tcl on rec-8a's routed database: four nets' wires destroyed and routed again, 72
+       violations in the first pass, 0 at the end (21 min, 12 threads)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - routing.rst
