@@ -715,5 +715,5 @@ that shift paths get hold repair in the functional clocks:
 Fill (sg13g2_fill_2 and sg13g2_fill_1, no decap cells) goes in before detailed routing and is connected to the
 supplies. After each detailed route, nets that the final wires still put over the antenna ratio get diodes, in
 room freed by taking the fill out, and are routed again, for two rounds at most after detailed routing and three after
-each ECO round. Nets that an ECO route or an antenna round leaves in violations lose their wires, get new global
-routes and are routed again, twice at most.
+each ECO round. These routes stop after 15 passes of the router (the first detailed route after 30), and nets that
+they leave in violations lose their wires, get new global routes and are routed again, twice at most.

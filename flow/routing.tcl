@@ -127,9 +127,10 @@ proc join_channel_edge {region} {
 
 # ROUTE WITH RETRIES
 # A short between two signal nets can outlast every pass of the detailed router: after the first ECO round's diodes,
-# two nets on TopMetal1 over the lower accumulator bank row kept their shorts through 30 iterations (rec-8a). Nets
-# still named in the router's report lose their wires and get new global routes, and the router runs again, twice
-# at most.
+# two nets on TopMetal1 over the lower accumulator bank row kept their shorts from the 6th to the 20th pass, at up to
+# 12 minutes a pass (rec-8a). Every other route of rec-7, trial-1 and rec-8a had ended by its 11th pass. These routes
+# therefore stop after 15 passes, and nets still named in the router's report lose their wires and get new global
+# routes, and the router runs again, twice at most.
 proc violation_nets {report} {
   set block [ord::get_db_block]
   set nets {}
@@ -153,6 +154,8 @@ proc violation_nets {report} {
   return $nets
 }
 proc route_with_retries {route_arguments} {
+  set passes [expr {[lsearch $route_arguments -droute_end_iter] + 1}]
+  set route_arguments [lreplace $route_arguments $passes $passes 15]
   detailed_route {*}$route_arguments
   set report [lindex $route_arguments [expr {[lsearch $route_arguments -output_drc] + 1}]]
   for {set attempt 1} {$attempt <= 2} {incr attempt} {
