@@ -981,3 +981,12 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 0
      -
      - routing.rst
+   * - rec-8b
+     - clean make signoff at e600ccc, stopped after the tree stage; placement and tree databases equal rec-8a's
+     -
+     -
+     -
+     -
+     -
+     -
+     - routing.rst
