@@ -676,7 +676,10 @@ Every gated subtree is then local.
 The tree builder balances gated subtrees against free registers only coarsely. Once the tree is built, each
 subtree whose registers all arrive more than 0.35 ns ahead of the late end of the core_clk tree (its 99.9th
 percentile at the slow corner, on placement parasitics) gets an sg13g2_buf_4 in front of it, one stage a round for
-six rounds at most, as long as its latest register stays 0.1 ns inside the late end.
+six rounds at most, as long as its latest register stays 0.1 ns inside the late end. The routed wires spread the ends
+again, so the ECO stage repeats the trim on the extracted wires against the latest register itself, padding every
+subtree that lies wholly more than 0.42 ns ahead of it. The core_clk register tree aims at 0.45 ns of skew at the
+slow corner over all its registers.
 
 The SRAM A_CLK pins are not sinks of the register tree. The banks of each role hang on a branch of their own: a tap
 buffer beside the core_clk input buffer, fed like it from the clock pin's net, repeaters to an sg13g2_buf_16 driver

@@ -51,6 +51,126 @@ proc read_parasitics {} {
 read_parasitics
 report_slack "routed"
 
+# SKEW TRIM
+# The routed wires spread the register tree's ends again (rec-8a: 2.191 to 2.660 ns at the slow corner, with 8 of
+# 11,111 registers below 2.21 ns, behind the lane product gates and the read gate of residual bank 0). As in the tree
+# stage, every subtree whose registers all arrive more than 0.42 ns ahead of the latest register, and whose latest
+# register can take one more stage, gets a buffer in front of it, one stage a round. The 0.03 ns below the skew aim of
+# 0.45 ns is left for the difference between this extraction and sign-off's.
+proc register_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set seen [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $seen core_clk slow]} {
+      dict set arrivals [$inst getName] [expr {1e9 * [dict get $seen core_clk slow]}]
+    }
+  }
+  return $arrivals
+}
+proc subtree_span {net arrivals} {
+  set low 1e9
+  set high -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $arrivals [$inst getName]]} {
+      set time [dict get $arrivals [$inst getName]]
+      set low [expr {min($low, $time)}]
+      set high [expr {max($high, $time)}]
+    } elseif {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} {
+      set output [[$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]] getNet]
+      if {$output ne "NULL"} {
+        lassign [subtree_span $output $arrivals] sub_low sub_high
+        set low [expr {min($low, $sub_low)}]
+        set high [expr {max($high, $sub_high)}]
+      }
+    }
+  }
+  return [list $low $high]
+}
+proc trim_subtree {net arrivals floor ceiling} {
+  set pads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $arrivals [$inst getName]]} {
+      if {[dict get $arrivals [$inst getName]] < $floor} {
+        lappend pads $iterm
+      }
+      continue
+    }
+    if {![string match sg13g2_buf_* $master] && $master ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set output [[$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lassign [subtree_span $output $arrivals] low high
+    if {$low >= $floor} {
+      continue
+    }
+    if {$high < $ceiling} {
+      lappend pads $iterm
+    } else {
+      trim_subtree $output $arrivals $floor $ceiling
+    }
+  }
+  if {[llength $pads]} {
+    lappend ::trim_pads [list $net $pads]
+  }
+}
+set skew_target 0.42
+set trim_stage 0.12
+set micron [$block getDbUnitsPerMicron]
+set clock_root [[[$block findInst clock_input_buffer_core_clk] findITerm X] getNet]
+set padded 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set arrivals [register_arrivals]
+  set times [lsort -real [dict values $arrivals]]
+  set early [lindex $times 0]
+  set late [lindex $times end]
+  set ::trim_pads {}
+  trim_subtree $clock_root $arrivals [expr {$late - $skew_target}] [expr {$late - $trim_stage}]
+  puts "skew trim: pass $pass, registers [format %.3f $early] to [format %.3f $late] ns routed, [llength $::trim_pads] pads"
+  if {![llength $::trim_pads]} {
+    break
+  }
+  foreach item $::trim_pads {
+    lassign $item net iterms
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {double($sum_x) / [llength $iterms] / $micron}] [expr {double($sum_y) / [llength $iterms] / $micron}]]
+    set loads [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set arguments [list -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
+      -buffer_name clock_trim_${round}_ -net_name clock_trim_net_${round}_]
+    if {[llength $loads] > 1} {
+      lappend arguments -net [get_nets [$net getName]]
+    }
+    insert_buffer {*}$arguments
+    [[lindex $iterms 0] getNet] setSigType CLOCK
+    incr padded
+  }
+  read_parasitics
+}
+puts "skew trim: $padded buffers"
+
 # MACRO CLOCK LEAD
 # Leads are measured against each bank's read registers on the routed wires.
 set lead_low 0.70
