@@ -481,3 +481,24 @@ the clock buffers fell from 4,346 to 1,310 and the clock group at default activi
 own delay then came out unbalanced, the trim had to pad the free registers by up to six stages, and each round moved
 the late end up (2.321 to 2.546 ns), so the mean insertion rose to 2.395 ns. None of these trees has less insertion
 than release 1.0's tree (2.041 ns at global route, 2.207 ns on signoff-12's parasitics).
+
+skew-1: the trim again on the routed wires
+------------------------------------------
+
+On rec-8a's detailed route (before the ECO, on the flow's extraction) the core_clk registers spread from 2.191 to
+2.660 ns at the slow corner, 0.470 ns, against 0.355 ns at the tree stage. Only 8 of the 11,111 registers lie below
+2.21 ns and 20 above 2.62 ns. The early ones sit below the lane product gates of the even lane and the read gate of
+residual bank 0, the late ones below two clones of the accumulator's data gate and on a few report FIFO entries.
+
+The ECO stage now repeats the tree stage's subtree trim on the extracted wires, against the latest register rather
+than the 99.9th percentile, padding every subtree that lies wholly more than 0.42 ns ahead of it while its own latest
+register stays 0.12 ns inside. skew-1 ran those commands on rec-8a's routed database with the new nets on
+estimates::
+
+    skew trim: pass 1, registers 2.191 to 2.660 ns routed, 2 pads
+    skew trim: pass 2, registers 2.260 to 2.660 ns routed, 0 pads
+    skew trim: 2 buffers
+    probe: after trim 11111 registers min 2.260 mean 2.437 max 2.660 skew 0.400
+
+Two buffers take the spread from 0.470 to 0.400 ns and the mean from 2.431 to 2.437 ns. The late end is left as it
+is, so the insertion stays above release 1.0's.

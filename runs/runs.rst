@@ -990,3 +990,13 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - routing.rst
+   * - skew-1
+     - the tree's subtree trim run again on rec-8a's routed wires: 2 buffers, core_clk skew 0.470 to 0.400 ns at the
+       slow corner (new nets on estimates)
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst
