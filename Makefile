@@ -34,6 +34,8 @@ early: $(PLACED)
 # SIGN-OFF
 # Every stage to GDS, the hand-off views that sign-off compares with the released ones, the full sign-off run and
 # the project's own scripts. A failure of one does not stop the others, and any failure fails the target.
+# The own checks write to files of their own, so four run at a time.
+OWN_CHECK_JOBS := 4
 OWN_CHECKS := xprop xprop-bad withdrawn-check floorplan-check floorplan-check-routed floorplan-check-routed-bad \
   clock-report clock-report-bad targets-check targets-check-bad scan-sim scan-sim-bad wells-check wells-check-bad
 
@@ -41,7 +43,7 @@ signoff: $(SFN_BUILD)/6_final.gds
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/sfn_echo || status=1; \
-	$(MAKE) -k own-checks CLOCK_SPEF_SLOW=$(SFN_ROOT)/build/signoff/sfn_echo/parasitics/slow_1p08V_125C.spef \
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) -O own-checks CLOCK_SPEF_SLOW=$(SFN_ROOT)/build/signoff/sfn_echo/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(SFN_ROOT)/build/signoff/sfn_echo/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status
 
