@@ -56,7 +56,9 @@ report_slack "routed"
 # 11,111 registers below 2.21 ns, behind the lane product gates and the read gate of residual bank 0). As in the tree
 # stage, every subtree whose registers all arrive more than 0.42 ns ahead of the latest register, and whose latest
 # register can take one more stage, gets a buffer in front of it, one stage a round. The 0.03 ns below the skew aim of
-# 0.45 ns is left for the difference between this extraction and sign-off's.
+# 0.45 ns is left for the difference between this extraction and sign-off's. The trunk nets keep their wires: pads on
+# two of them left the second round's detailed route with open trunk nets (DRT-0206, rec-8c), so a subtree below the
+# trunk rule is padded at its branches instead.
 proc register_arrivals {} {
   sta::worst_slack_cmd max
   set arrivals [dict create]
@@ -98,6 +100,7 @@ proc subtree_span {net arrivals} {
 }
 proc trim_subtree {net arrivals floor ceiling} {
   set pads {}
+  set trunk [expr {[$net getNonDefaultRule] ne "NULL"}]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -105,7 +108,7 @@ proc trim_subtree {net arrivals floor ceiling} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[dict exists $arrivals [$inst getName]]} {
-      if {[dict get $arrivals [$inst getName]] < $floor} {
+      if {[dict get $arrivals [$inst getName]] < $floor && !$trunk} {
         lappend pads $iterm
       }
       continue
@@ -121,7 +124,7 @@ proc trim_subtree {net arrivals floor ceiling} {
     if {$low >= $floor} {
       continue
     }
-    if {$high < $ceiling} {
+    if {$high < $ceiling && !$trunk} {
       lappend pads $iterm
     } else {
       trim_subtree $output $arrivals $floor $ceiling
