@@ -1000,3 +1000,14 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - clock_tree.rst
+   * - rec-8c
+     - make signoff resumed from rec-8b's tree stage at main's head: detailed route equal to rec-8a's, first ECO round
+       with 0 violations and 0 antenna nets; second round stopped on open trunk nets (DRT-0206), resumed with the
+       trunk left out of the skew trim
+     - -1.375 routed after the first round
+     - -4.1
+     - -0.176 slow, -0.111 fast, routed after the first round
+     - 0
+     - 0 after the first round
+     -
+     - routing.rst
