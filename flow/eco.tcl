@@ -56,9 +56,8 @@ report_slack "routed"
 # 11,111 registers below 2.21 ns, behind the lane product gates and the read gate of residual bank 0). As in the tree
 # stage, every subtree whose registers all arrive more than 0.42 ns ahead of the latest register, and whose latest
 # register can take one more stage, gets a buffer in front of it, one stage a round. The 0.03 ns below the skew aim of
-# 0.45 ns is left for the difference between this extraction and sign-off's. The trunk nets keep their wires: pads on
-# two of them left the second round's detailed route with open trunk nets (DRT-0206, rec-8c), so a subtree below the
-# trunk rule is padded at its branches instead.
+# 0.45 ns is left for the difference between this extraction and sign-off's. Nets under the trunk rule keep their
+# wires, so a subtree that hangs from the trunk is padded at its branches instead.
 proc register_arrivals {} {
   sta::worst_slack_cmd max
   set arrivals [dict create]

@@ -1002,8 +1002,8 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - clock_tree.rst
    * - rec-8c
      - make signoff resumed from rec-8b's tree stage at main's head: detailed route equal to rec-8a's, first ECO round
-       with 0 violations and 0 antenna nets; second round stopped on open trunk nets (DRT-0206), resumed with the
-       trunk left out of the skew trim
+       with 0 violations and 0 antenna nets; the second round's route stopped twice on three open trunk pins
+       (DRT-0206), with and without skew-trim pads on the trunk
      - -1.375 routed after the first round
      - -4.1
      - -0.176 slow, -0.111 fast, routed after the first round
