@@ -487,9 +487,12 @@ open until a change has passed through.
    * - Doppler frequencies
      - 256
      - When an integration opens and takes the tracker's estimates
+   * - Advanced phases
+     - 300
+     - In the last cycle of each site's phase advance
    * - Derotator phases
      - 320
-     - In the last cycle of each site's phase advance
+     - In the last cycle of the advance of site 15
    * - Phase advance
      - 67
      - While an advance runs, and in the cycle that starts or aborts it

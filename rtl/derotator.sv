@@ -132,13 +132,34 @@ module derotator (
   end
 
   // PHASE STORE
-  // One gate serves all sixteen phases, which are stored one at a time.
-  assign phase_store = advancing && advance_last && !abort;
+  // Each new phase waits in a shift register until the last site is done, and all sixteen are stored together, so
+  // that an abort part way through leaves every phase as it was.
+  logic              site_done;
+  logic [14:0][19:0] advanced;      // sites 0 to 14, site 0 at the bottom
+  logic              advanced_clock;
+
+  assign site_done      = advancing && advance_last && !abort;
+  assign phase_store    = site_done && advance_site == 4'd15;
+
+  clock_gate u_advanced_gate (
+    .clk       (clk),
+    .enable    (site_done || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (advanced_clock)
+  );
+
+  always_ff @(posedge advanced_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      advanced <= '0;
+    end else begin
+      advanced <= {partial_sum, advanced[14:1]};
+    end
+  end
 
   always_comb begin
     phase_next = phase;
     if (phase_store) begin
-      phase_next[advance_site] = partial_sum;
+      phase_next = {partial_sum, advanced};
     end
   end
 

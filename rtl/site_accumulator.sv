@@ -20,7 +20,7 @@ module site_accumulator (
 
   clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (enable),
+    .enable    (enable || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );

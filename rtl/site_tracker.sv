@@ -337,14 +337,14 @@ module site_tracker (
   for (genvar s = 0; s < 16; s++) begin : g_site
     clock_gate u_delay_gate (
       .clk       (clk),
-      .enable    (delay_store[s]),
+      .enable    (delay_store[s] || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (delay_clock[s])
     );
 
     clock_gate u_doppler_gate (
       .clk       (clk),
-      .enable    (doppler_store[s]),
+      .enable    (doppler_store[s] || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (doppler_clock[s])
     );
