@@ -25,10 +25,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks {core_clk fe_clk hclk}]
 
 # TEST CONTROLS
 if {$mode eq "shift"} {
-  # Scan shift: reset synchronisers and clock gates transparent, flops in the chains.
+  # Scan shift: reset synchronisers bypassed. scan_en stays free and is timed as an input below.
   set_case_analysis 1 [get_ports test_mode]
-  # Scan shift selects the chains.
-  set_case_analysis 1 [get_ports scan_en]
 } else {
   # Function: reset synchronisers and clock gates act.
   set_case_analysis 0 [get_ports test_mode]
@@ -62,7 +60,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports pilot_ready]
 
 # AHB-LITE SLAVE
 set outside [at_mean_arrival hclk]
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+# The AHB system releases hresetn synchronously to hclk, and the bus-facing flops take it as delivered, so it has the
+# bus inputs' budget and keeps its removal check.
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
 set_input_delay {*}$outside -max 10.0 $ahb_inputs
 set_input_delay {*}$outside -min 0.0 $ahb_inputs
@@ -93,6 +93,15 @@ foreach {clock budget chains} {core_clk 4.3 {0 1 2 3 4 5} fe_clk 14.6 {6} hclk 1
   set_output_delay {*}$outside -min 0.0 [get_ports $scan_outputs]
 }
 
+# SCAN ENABLE
+# One tester pin switches every chain, so scan_en takes the tightest scan port budget, the core domain's 4.3 ns, on
+# each of the three clocks. It is free in shift and in the flow, and held at 0 by case analysis in function.
+foreach clock {core_clk fe_clk hclk} {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max 4.3 -add_delay [get_ports scan_en]
+  set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
+}
+
 # CLOCK CROSSINGS
 # The bounds hold in shift as well: the tester's three clocks keep no phase, and each chain stays in its domain.
 # Pilot FIFO write pointer and fe reset flag, into four- and two-stage synchronisers.
@@ -113,9 +122,7 @@ set_max_delay -ignore_clock_latency 8.68 -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # ASYNCHRONOUS RESETS
-# The resets assert at any time. core_rst_n and fe_rst_n release through reset_sync, and so do the copies of hresetn
-# in the core domain. hresetn releases the bus-facing flops directly, and the bound keeps that release inside one
-# hclk period. In test every reset reaches its flops directly.
-set_max_delay -ignore_clock_latency 8.68 -from [get_ports {core_rst_n fe_rst_n hresetn}]
+# core_rst_n and fe_rst_n assert at any time and release through reset_sync. In test they reach their flops directly.
+set_max_delay -ignore_clock_latency 8.68 -from [get_ports {core_rst_n fe_rst_n}]
 # An asynchronous reset has no hold relation to any clock.
-set_false_path -hold -from [get_ports {core_rst_n fe_rst_n hresetn}]
+set_false_path -hold -from [get_ports {core_rst_n fe_rst_n}]

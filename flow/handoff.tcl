@@ -77,6 +77,8 @@ if {[regexp {^(slow|fast)(_wires)?$} $step -> corner wires]} {
   proc set_load {args} {}
   source $::env(SFN_ROOT)/constraints/func.sdc
   source $views/sfn_echo_${corner}_slews.sdc
+  # scan_en is left free, so that the model carries its arcs and the chip can time it for shift.
+  unset_case_analysis [get_ports scan_en]
 
   write_timing_model -library_name sfn_echo_$corner $views/sfn_echo_$corner.lib
   mark_generated $views/sfn_echo_$corner.lib "/* $generated */"
