@@ -350,7 +350,8 @@ above.
    * - Step
      - Rule
    * - entry
-     - raise bist_en at least 4 core cycles before the first access (bist_men = 1). Earlier accesses are dropped
+     - an access (bist_men = 1) sampled 3 or more core cycles after the edge that first samples bist_en = 1 is
+       performed. Earlier ones are dropped
    * - access
      - drive bist_sel, bist_addr, bist_men with bist_wen or bist_ren, bist_din and bist_bm, sampled on core_clk
    * - read data

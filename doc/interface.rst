@@ -89,11 +89,14 @@ Ports
 Pilot stream
 ------------
 
-The FFT sends every symbol, reference or not, as 600 words with pilot_first on the first. The tags are read only
-with pilot_first. The block keeps the reference positions of reference symbols (specification, Subcarriers and
-reference positions) and takes the other words without using them. pilot_ready is 1 whenever the block can take a
-word, and is 0 while fe_rst_n or core_rst_n is asserted, or while either side of the pilot path flushes after a reset,
-or while the pilot FIFO is full. During a BIST session pilot_ready stays 1, and the words are taken and dropped. In normal operation the FIFO never fills.
+The FFT sends every symbol, reference or not, as 600 words with pilot_first on the first. The tags are read only with
+pilot_first. The block keeps the reference positions of reference symbols (specification, Subcarriers and reference
+positions) and takes the other words without using them. pilot_ready is 1 whenever the block can take a word. It is 0
+while fe_rst_n is asserted, while core_rst_n is asserted from the second or third fe_clk edge after it asserts, while
+either side of the pilot path flushes after a reset, and while the pilot FIFO is full. The fe side learns of a core
+reset through a flag synchronised in two stages, and words taken before pilot_ready falls are dropped with the symbol
+that the reset cuts. During a BIST session pilot_ready stays 1, and the words are taken and dropped. In normal
+operation the FIFO never fills.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +185,9 @@ Core side (core_clk, through the handshake):
      - STATUS
      - RO, W1C
      - [0] report_overflow W1C, [1] stream_error W1C, [2] symbol_dropped W1C, [3] busy RO (an integration is open
-       or its copy, extraction or reports run), [4] bist RO
+       or its copy, extraction or reports run; it is 0 for one core cycle between a copy pass and its extraction,
+       and for one cycle between the last report of an integration and the open of the next when a symbol waits),
+       [4] bist RO
    * - 0x048
      - INT_CONFIG
      - RW
@@ -275,15 +280,18 @@ Requests that meet
    * - Case
      - Outcome
    * - configuration written while in use
-     - each field is sampled where it is used: MBSFN_MAP and MBSFN_ID at each tag word, INT_CONFIG when an
-       integration opens, SITE_SEED at each pass start, SITE_SHIFT at the copy pass, THRESHOLD, ITER_MAX and
+     - each field is sampled where it is used: CTRL.enable, MBSFN_MAP and MBSFN_ID at each tag word, INT_CONFIG
+       when an integration opens, SITE_SEED at each pass start, SITE_SHIFT at the copy pass, THRESHOLD, ITER_MAX and
        SITE_ENABLE at each site's extraction start, LOOP_CONFIG at each tracker update. A write lands between two
        uses, never inside one
    * - PSF written during a subtraction
      - each tap is read from the table when it is used, so one subtraction can mix old and new taps. Write PSF
        while STATUS.busy is 0 to avoid that
    * - SITE_TRACK written in the cycle of a tracker update of that site
-     - the software write wins; the site is unlocked
+     - the software write wins; the site is unlocked. The update's record shows the tracker's D, the written
+       estimate and locked 0
+   * - CTRL.tracker_reset in the cycle of a tracker update
+     - the order is free. The update applies whole, before or after the reset
    * - report FIFO full
      - a record that does not fit whole is dropped, and STATUS.report_overflow and IRQ_STATUS[1] are set; the
        tracker never waits
@@ -303,12 +311,20 @@ Requests that meet
      - the open integration keeps the value it opened with
    * - CTRL.enable cleared during an integration
      - the integration is abandoned at once: no copy pass, no extraction, no report. Tracker state and phases are
-       kept. The next accepted symbol after enable is set again opens a fresh integration with dt = 0
+       kept. The next accepted symbol after enable is set again opens a fresh integration with dt = 0. A symbol
+       whose tag word was taken while enabled, or a whole symbol waiting in its bank, is kept whole, and once enable
+       is set again it is correlated as the first symbol of the fresh integration, with dt = 0
+   * - CTRL.enable cleared, or BIST entered, after an integration has closed (during its copy pass, extraction or
+       reports)
+     - the copy pass, extraction and reports stop at once. Records already published stay, and no partial record is
+       published. INTEGRATIONS has counted the integration if its copy pass had ended. A site whose tracker update
+       was already stored keeps it, even when its record is not published
    * - BIST entry and exit
      - see Memory test
    * - any access while the logic behind its port is in reset
-     - pilot_ready is 0; core-side AHB registers answer ERROR; fabric-side AHB registers behave normally unless
-       hresetn is asserted, when HREADYOUT is 1 and nothing is taken
+     - pilot_ready is 0, from the second or third fe_clk edge after core_rst_n asserts (Pilot stream); core-side AHB
+       registers answer ERROR; fabric-side AHB registers behave normally unless hresetn is asserted, when HREADYOUT
+       is 1 and nothing is taken
 
 Memory test
 -----------
@@ -317,12 +333,12 @@ bist_* inputs are registered at the port. bist_sel picks one macro: 0 to 3 are t
 residual banks and 8 and 9 the pilot banks. A 32-bit macro uses bits [31:0] of bist_din and bist_bm and returns its
 data on bist_dout[31:0] with [63:32] zero.
 
-Entry and exit are staged inside the block. The memory test controller must leave at least 4 core cycles between
-raising bist_en and its first access (bist_men = 1), since accesses earlier than that are dropped, and must end its
+Entry and exit are staged inside the block. An access (bist_men = 1) sampled 3 or more core cycles after the edge
+that first samples bist_en = 1 is performed, and earlier ones are dropped. The memory test controller must end its
 accesses at least 1 cycle before dropping bist_en. Read data appears on bist_dout 4 core cycles after the cycle in
 which bist_men and bist_ren were sampled at the port, and holds until the next read.
 
 Entering BIST abandons the current integration, invalidates both pilot banks and stops the correlator, extractor and
 tracker. After bist_en falls, the functional enables stay low for two more cycles, then the block discards pilots
-until the next tag word and opens a fresh integration with the next accepted symbol. Profiles and residuals left by
-the test are never used, because every integration's first symbol writes without adding.
+until the next tag word and opens a fresh integration, with dt = 0, with the next accepted symbol. Profiles and
+residuals left by the test are never used, because every integration's first symbol writes without adding.

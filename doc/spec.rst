@@ -243,10 +243,10 @@ Doppler derotation
 Each site has a phase phi[s] of 20 bits (a turn is 2^20) and an active frequency w[s], signed 16 bits in 2^-20 turns
 per symbol (0.0114 Hz a step, +-375 Hz). Both are zero after core reset. When a symbol is accepted for correlation,
 every phase advances by w[s] x dt, with dt = (t - t_prev) mod 122880 the symbol times since the previous accepted
-symbol (0 for the first symbol after reset or after the block is enabled), and the symbol is derotated by the new
-phase. The phase runs on across integrations and is never restarted by one. The active frequency takes the
-tracker's estimate only when an integration opens. A result r (25-bit I and Q) is derotated with the table of the
-correlator at q = phi[s][19:10]::
+symbol (0 for the first symbol after reset, after the block is enabled or after BIST exit), and the symbol is
+derotated by the new phase. The phase runs on across integrations and is never restarted by one. The active frequency
+takes the tracker's estimate only when an integration opens. A result r (25-bit I and Q) is derotated with the table
+of the correlator at q = phi[s][19:10]::
 
     z_I = (r_I*C + r_Q*S + 1024) >>> 11
     z_Q = (r_Q*C - r_I*S + 1024) >>> 11
@@ -394,7 +394,8 @@ toggle that the same reset cleared.
      - Other domains
    * - fe_rst_n
      - ``ingest_front`` and the FIFO write side clear, pilot_ready low
-     - core flushes the FIFO read side, ``ingest_back`` drops a symbol in progress and waits for a tag word
+     - core flushes the FIFO read side, ``ingest_back`` drops a symbol in progress without counting it as a stream
+       error, and waits for a tag word
    * - core_rst_n
      - all processing clears, integration and tracker state lost, registers to reset values
      - fe side holds pilot_ready low and flushes; the slave answers core register accesses, pending or new, with
