@@ -94,12 +94,19 @@ foreach {clock budget chains} {core_clk 4.3 {0 1 2 3 4 5} fe_clk 14.6 {6} hclk 1
 }
 
 # SCAN ENABLE
-# One tester pin switches every chain, so scan_en takes the tightest scan port budget, the core domain's 4.3 ns, on
-# each of the three clocks. It is free in shift and in the flow, and held at 0 by case analysis in function.
+# One tester pin switches every chain, so in shift scan_en takes the tightest scan port budget, the core domain's
+# 4.3 ns, on each of the three clocks. In function it is held at 0, but its minimum stays, so that the flow, which
+# frees scan_en in the functional clocks, repairs its hold and leaves its setup to the shift period.
 foreach clock {core_clk fe_clk hclk} {
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max 4.3 -add_delay [get_ports scan_en]
+  if {$mode eq "shift"} {
+    set_input_delay {*}$outside -max 4.3 -add_delay [get_ports scan_en]
+  }
   set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
+}
+foreach {launch capture} {core_clk fe_clk core_clk hclk fe_clk core_clk fe_clk hclk hclk core_clk hclk fe_clk} {
+  # Each domain's flops are timed against scan_en's delay on their own clock only.
+  set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
 }
 
 # CLOCK CROSSINGS

@@ -156,7 +156,7 @@ proc violation_nets {report} {
 proc route_with_retries {route_arguments} {
   set passes [expr {[lsearch $route_arguments -droute_end_iter] + 1}]
   set route_arguments [lreplace $route_arguments $passes $passes 15]
-  detailed_route {*}$route_arguments
+  route_connected $route_arguments
   set report [lindex $route_arguments [expr {[lsearch $route_arguments -output_drc] + 1}]]
   for {set attempt 1} {$attempt <= 2} {incr attempt} {
     set nets [violation_nets $report]
@@ -172,9 +172,39 @@ proc route_with_retries {route_arguments} {
       }
     }
     global_route -end_incremental
-    detailed_route {*}$route_arguments
+    route_connected $route_arguments
   }
   puts "route: [llength [violation_nets $report]] nets still in violations"
+}
+
+# OPEN PINS
+# The second ECO round of rec-8c stopped twice with open pins on three clock trunk nets that the round had not
+# changed (DRT-0206). The router writes its wires to the database before it stops, so the nets under a non-default
+# rule then lose their wires and get new global routes, and the router runs once more. A second stop ends the stage.
+proc route_connected {route_arguments} {
+  if {![catch {detailed_route {*}$route_arguments} message]} {
+    return
+  }
+  if {![string match "*DRT-0206*" $message] && ![string match "*checkConnectivity*" $message]} {
+    error $message
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  puts "route: open pins after the route ($message); [llength $nets] nets under a non-default rule lose their\
+    wires: [lmap net $nets {$net getName}]"
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_arguments
 }
 
 # Nets that the routed wires put over the antenna ratio get diodes, in room freed by taking the fill out, and are
