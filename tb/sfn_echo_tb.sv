@@ -85,13 +85,18 @@ module sfn_echo_tb;
   localparam int DUMP_WORDS = 2048;
   localparam int EXPECT_WORDS = 32;
 
+  // A power-up run starts with every reset already low, so that the design sees no reset edge.
+  function automatic bit power_up_run();
+    return $test$plusargs("test=power_up");
+  endfunction
+
   // DUT PORTS
   logic        core_clk = 1'b0;
-  logic        core_rst_n = 1'b1;
+  logic        core_rst_n = !power_up_run();
   logic        fe_clk = 1'b0;
-  logic        fe_rst_n = 1'b1;
+  logic        fe_rst_n = !power_up_run();
   logic        hclk = 1'b0;
-  logic        hresetn = 1'b1;
+  logic        hresetn = !power_up_run();
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [7:0]  scan_in = 8'h00;
@@ -1442,8 +1447,12 @@ module sfn_echo_tb;
     join
   endtask
 
-  // The resets fall after time 0 so that the asynchronous resets see an edge.
+  // The resets fall after time 0 so that the asynchronous resets see an edge. In a power-up run
+  // they are already low and stay so, and the design must reset without the edge.
   task automatic start_clocks_and_resets();
+    // A synchroniser that starts high lets the design's assertions judge its start values at the
+    // first edge, before the reset has acted, so they wait until the resets are released.
+    if (power_up_run()) $assertoff;
     #1.0;
     core_rst_n = 1'b0;
     fe_rst_n = 1'b0;
@@ -1457,6 +1466,7 @@ module sfn_echo_tb;
     hresetn <= 1'b1;
     drive_bus_idle();
     core_cycles(16);
+    if (power_up_run()) $asserton;
   endtask
 
   // CONFIGURATION
@@ -1748,13 +1758,23 @@ module sfn_echo_tb;
                     error ? "ERROR" : "OKAY"));
   endtask
 
-  task automatic test_register_map();
-    logic [31:0] data;
-    logic [31:0] original;
-    logic [11:0] unmapped [$];
-    logic [11:0] narrow_targets [$];
+  // The checks run in a process of their own, so that the two callers do not each build a copy.
+  bit reset_check_pending = 1'b0;
 
-    // reset values
+  task automatic check_reset_values();
+    reset_check_pending = 1'b1;
+    wait (!reset_check_pending);
+  endtask
+
+  initial begin
+    forever begin
+      wait (reset_check_pending);
+      compare_reset_values();
+      reset_check_pending = 1'b0;
+    end
+  end
+
+  task automatic compare_reset_values();
     reg_expect(ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     reg_expect(IRQ_ENABLE, 32'h3, 32'h0, "IRQ_ENABLE at reset");
     reg_expect(IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS at reset");
@@ -1782,6 +1802,15 @@ module sfn_echo_tb;
     for (int tap = 0; tap < 17; tap++) begin
       reg_expect(PSF + 12'(4 * tap), 32'hFFFF, 32'h0, $sformatf("PSF[%0d] at reset", tap));
     end
+  endtask
+
+  task automatic test_register_map();
+    logic [31:0] data;
+    logic [31:0] original;
+    logic [11:0] unmapped [$];
+    logic [11:0] narrow_targets [$];
+
+    check_reset_values();
 
     // read and write fields
     for (int pass = 0; pass < 3; pass++) begin
@@ -2962,6 +2991,14 @@ module sfn_echo_tb;
     for (int epoch = 0; epoch < 3; epoch++) meet_epoch(epoch);
   endtask
 
+  // POWER-UP
+  task automatic test_power_up();
+    check(!irq, "irq high after power-up");
+    check_reset_values();
+    fe_idle(16);
+    check(pilot_ready, "pilot_ready low after power-up");
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -2991,6 +3028,12 @@ module sfn_echo_tb;
       "resets": test_resets();
       "reset_traffic": test_reset_traffic();
       "meets": test_meets();
+      // The case's results are those from reset, so a tracker lock, delay, angle or frequency kept from
+      // the start state shows in its records, its profiles or SITE_TRACK.
+      "power_up": begin
+        test_power_up();
+        names = '{"meets"};
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (chosen != "" && names.size() > 0) names = '{chosen};
