@@ -1,5 +1,6 @@
 include flow/flow.mk
 include tests/xprop/xprop.mk
+include tests/power_up/power_up.mk
 include checks/checks.mk
 include tests/scan/scan.mk
 include flow/power/power.mk
