@@ -953,6 +953,17 @@ module sfn_echo_tb;
   endtask
 
   // SYMBOL WORDS
+  // Bit 20 of a descriptor, never set in a case file, selects words that depend only on their position.
+  localparam int PATTERN_FLAG = 20;
+
+  function automatic logic [31:0] pattern_word(input int word);
+    logic [31:0] value;
+    value = (word + 1) * 32'h9E37_79B9;
+    value = value ^ (value >> 16);
+    value = value * 32'h85EB_CA6B;
+    return value ^ (value >> 13);
+  endfunction
+
   task automatic send_words(input logic [63:0] descriptor, input int data_base, input int word_limit);
     int count;
     logic [31:0] data;
@@ -962,6 +973,7 @@ module sfn_echo_tb;
     if (count > word_limit) count = word_limit;
     for (int word = 0; word < count; word++) begin
       if (descriptor[18] && word < SYMBOL_WORDS) data = subcarrier_file[data_base + word][31:0];
+      else if (descriptor[PATTERN_FLAG]) data = pattern_word(word);
       else data = random32();
       noise = random32();
       pilot_valid <= 1'b1;
@@ -2279,6 +2291,162 @@ module sfn_echo_tb;
     reg_write(MBSFN_MAP0, 32'h0);
     reg_write(MBSFN_MAP1, 32'h0);
     run_first_integration("short_integrations");
+
+    test_advance_cut();
+  endtask
+
+  // PHASE ADVANCE CUT SHORT
+  // Symbols of one pattern at slot 4, symbol 2 descramble alike in any frame. Each one that follows a
+  // cut phase advance must be derotated by the phases of reset, as the reference is.
+  localparam logic [31:0] ADVANCE_INT_CONFIG = 32'h0000_0128;   // L = 40, N = 1
+  localparam logic [31:0] ADVANCE_LOOP_CONFIG = 32'h0001_0B02;  // one extraction iteration
+  localparam int ADVANCE_FRAME = 700;
+  localparam int ENABLE_CUT_CYCLES = 120;                       // the write acts some 10 cycles later
+  localparam int ADVANCE_RECORD_WORDS = 16 * RECORD_WORDS;
+  int bist_cut_cycles [3] = '{30, 130, 230};
+  logic [63:0] reference_profile [4 * BANK_WORDS];
+  logic [63:0] advance_profile [4 * BANK_WORDS];
+
+  task automatic advance_configure();
+    reg_write_retry(INT_CONFIG, ADVANCE_INT_CONFIG);
+    reg_write(MBSFN_MAP0, 32'h3FFF_FFFF);
+    reg_write(MBSFN_MAP1, 32'h3FF);
+    reg_write(LOOP_CONFIG, ADVANCE_LOOP_CONFIG);
+    for (int site = 0; site < 16; site++) begin
+      reg_write(SITE_SEED + 12'(4 * site), (32'h1357_9BDF * (site + 1)) & 32'h7FFF_FFFF);
+      reg_write(SITE_TRACK + 12'(4 * site), {16'(3000 + 2500 * site), 16'h0});
+    end
+    reg_write(CTRL, 32'h1);
+    start_reader(1'b0);
+  endtask
+
+  task automatic advance_send(input int frame, input int slot, input int symbol, input bit pattern);
+    logic [63:0] descriptor;
+    descriptor = make_descriptor(frame, slot, symbol, SYMBOL_WORDS);
+    descriptor[PATTERN_FLAG] = pattern;
+    fe_step();
+    send_words(descriptor, 0, SYMBOL_WORDS);
+    symbols_sent++;
+  endtask
+
+  // Until the integration's 16 records are read, so that the next symbol's advance starts at once.
+  task automatic advance_wait(input int count, input int words_before, input string what);
+    logic [31:0] integrations;
+    logic [31:0] status;
+    logic [31:0] level;
+    int polls;
+    polls = 0;
+    do begin
+      core_cycles(2000);
+      reg_read(INTEGRATIONS, integrations);
+      reg_read(STATUS, status);
+      reg_read(REPORT_LEVEL, level);
+      polls++;
+    end while ((integrations[15:0] != count || status[BUSY] || level != 0) && polls < 40);
+    check(integrations[15:0] == count && !status[BUSY] && level == 0,
+          $sformatf("%s: INTEGRATIONS %h, STATUS %h, REPORT_LEVEL %0d", what, integrations, status, level));
+    check_value($sformatf("%s: report words read", what), report_words_read - words_before, ADVANCE_RECORD_WORDS);
+  endtask
+
+  // in a memory test session
+  task automatic advance_read_profile();
+    for (int bank = 0; bank < 4; bank++) begin
+      bist_read_block(bank, BANK_WORDS);
+      for (int address = 0; address < BANK_WORDS; address++) begin
+        advance_profile[bank * BANK_WORDS + address] = bist_result[address];
+      end
+    end
+  endtask
+
+  task automatic advance_compare(input string what);
+    string sites;
+    sites = "";
+    for (int site = 0; site < 16; site++) begin
+      bit same;
+      same = 1'b1;
+      for (int bin = 0; bin < 128; bin++) begin
+        int index;
+        index = (site / 4) * BANK_WORDS + (site % 4) * 128 + bin;
+        if (advance_profile[index] !== reference_profile[index]) same = 1'b0;
+      end
+      if (!same) sites = {sites, $sformatf(" %0d", site)};
+    end
+    memory_words_compared += 4 * BANK_WORDS;
+    check(sites == "", $sformatf("%s: the profiles of sites%s differ from the reference", what, sites));
+  endtask
+
+  // a fresh core reset, then the pattern as its first symbol
+  task automatic advance_restart();
+    int words_before;
+    reader_enabled = 1'b0;
+    core_reset_now();
+    core_cycles(64);
+    advance_configure();
+    words_before = report_words_read;
+    advance_send(ADVANCE_FRAME, 4, 2, 1'b1);
+    advance_wait(1, words_before, "first symbol after a core reset");
+  endtask
+
+  task automatic test_advance_cut();
+    int words_before;
+    string what;
+    watchdog_ns = $realtime + 6.0e6;
+
+    // reference
+    advance_restart();
+    bist_enter();
+    advance_read_profile();
+    bist_exit();
+    reference_profile = advance_profile;
+    for (int site = 0; site < 16; site++) begin
+      bit nonzero;
+      nonzero = 1'b0;
+      for (int bin = 0; bin < 128; bin++) begin
+        if (reference_profile[(site / 4) * BANK_WORDS + (site % 4) * 128 + bin] != 64'h0) nonzero = 1'b1;
+      end
+      check(nonzero, $sformatf("reference profile of site %0d is zero", site));
+    end
+
+    // BIST entry cuts the advance of a symbol four symbol times after the pattern. The session reads the
+    // pattern's profile, and the pattern follows the exit. A later cut advances more sites, so on a
+    // design that keeps part of an advance each step shows its own sites.
+    advance_restart();
+    what = "first symbol after a core reset";
+    foreach (bist_cut_cycles[step]) begin
+      advance_send(ADVANCE_FRAME + step, 5, 0, 1'b0);
+      core_cycles(bist_cut_cycles[step] - 1);
+      bist_enter();
+      advance_read_profile();
+      bist_exit();
+      advance_compare(what);
+      words_before = report_words_read;
+      advance_send(ADVANCE_FRAME + step + 1, 4, 2, 1'b1);
+      what = $sformatf("symbol after BIST entry %0d cycles into a phase advance", bist_cut_cycles[step]);
+      advance_wait(2 + step, words_before, what);
+    end
+    bist_enter();
+    advance_read_profile();
+    bist_exit();
+    advance_compare(what);
+    reg_expect(STATUS, 32'h1F, 32'h0, "STATUS after the BIST cuts");
+    reg_expect(ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after the BIST cuts");
+
+    // CTRL.enable cuts the advance of the pattern 120 symbol times on, which is then taken with dt = 0
+    advance_restart();
+    words_before = report_words_read;
+    advance_send(ADVANCE_FRAME + 1, 4, 2, 1'b1);
+    core_cycles(ENABLE_CUT_CYCLES);
+    reg_write(CTRL, 32'h0);
+    reg_write(CTRL, 32'h1);
+    what = $sformatf("symbol taken after CTRL.enable was cleared %0d cycles into its phase advance", ENABLE_CUT_CYCLES);
+    advance_wait(2, words_before, what);
+    bist_enter();
+    advance_read_profile();
+    bist_exit();
+    advance_compare(what);
+    reg_expect(STATUS, 32'h1F, 32'h0, "STATUS after the enable cut");
+    reg_expect(ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after the enable cut");
+    reader_enabled = 1'b0;
   endtask
 
   // RESET TESTS
