@@ -2297,7 +2297,7 @@ module sfn_echo_tb;
 
   // PHASE ADVANCE CUT SHORT
   // Symbols of one pattern at slot 4, symbol 2 descramble alike in any frame. Each one that follows a
-  // cut phase advance must be derotated by the phases of reset, as the reference is.
+  // cut phase advance must be derotated by the phases of reset, so its profile must be the reference.
   localparam logic [31:0] ADVANCE_INT_CONFIG = 32'h0000_0128;   // L = 40, N = 1
   localparam logic [31:0] ADVANCE_LOOP_CONFIG = 32'h0001_0B02;  // one extraction iteration
   localparam int ADVANCE_FRAME = 700;
@@ -2387,16 +2387,8 @@ module sfn_echo_tb;
     advance_wait(1, words_before, "first symbol after a core reset");
   endtask
 
-  task automatic test_advance_cut();
-    int words_before;
-    string what;
-    watchdog_ns = $realtime + 6.0e6;
-
-    // reference
-    advance_restart();
-    bist_enter();
-    advance_read_profile();
-    bist_exit();
+  // The first pattern after a core reset is derotated by the phases of reset, and its profile is the reference.
+  task automatic advance_keep_reference();
     reference_profile = advance_profile;
     for (int site = 0; site < 16; site++) begin
       bit nonzero;
@@ -2406,19 +2398,25 @@ module sfn_echo_tb;
       end
       check(nonzero, $sformatf("reference profile of site %0d is zero", site));
     end
+  endtask
+
+  task automatic test_advance_cut();
+    int words_before;
+    string what;
+    watchdog_ns = $realtime + 6.0e6;
 
     // BIST entry cuts the advance of a symbol four symbol times after the pattern. The session reads the
     // pattern's profile, and the pattern follows the exit. A later cut advances more sites, so on a
     // design that keeps part of an advance each step shows its own sites.
     advance_restart();
-    what = "first symbol after a core reset";
     foreach (bist_cut_cycles[step]) begin
       advance_send(ADVANCE_FRAME + step, 5, 0, 1'b0);
       core_cycles(bist_cut_cycles[step] - 1);
       bist_enter();
       advance_read_profile();
       bist_exit();
-      advance_compare(what);
+      if (step == 0) advance_keep_reference();
+      else advance_compare(what);
       words_before = report_words_read;
       advance_send(ADVANCE_FRAME + step + 1, 4, 2, 1'b1);
       what = $sformatf("symbol after BIST entry %0d cycles into a phase advance", bist_cut_cycles[step]);
