@@ -2,13 +2,14 @@
 
 # POWER-UP FROM RANDOM FLOPS
 # Verilator gives every flop and latch without an initialiser a value drawn from the run's seed, and the bench
-# holds all three resets low from time 0. The core reset synchroniser starts low in about half the seeds, and then
-# no asynchronous clear fires, so only gates that open in reset bring their registers to the reset values.
+# holds all three resets low from time 0. Where the core reset synchroniser starts low, no asynchronous clear
+# need fire, and only gates that open in reset bring their registers to the reset values.
 POWER_UP_BUILD := $(SFN_BUILD)/power_up
 POWER_UP_BENCH := $(SFN_ROOT)/tb/sfn_echo_tb.sv
 POWER_UP_RTL = $(addprefix $(SFN_ROOT)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SFN_ROOT)/design.json))
-# About one seed in eight keeps the start values in a faulty tracker, so 48 seeds miss it about once in 600 times.
+# A tracker whose site gates lack the reset term keeps its start values in 6 of these seeds, about one in eight, so
+# a set of 48 seeds drawn afresh would miss it about once in 600 times.
 POWER_UP_SEEDS := $(shell seq 1 48)
 POWER_UP_JOBS := 4
 POWER_UP_TIMEOUT := 120
