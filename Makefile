@@ -16,7 +16,7 @@ FUNCTION_CORES := 8
 # CONTINUOUS INTEGRATION
 # The bench with coverage and mutants, the flow through placement and the project's own checks run side by side, and
 # the early sign-off run on the placed database follows.
-CI_JOBS := model-check function xprop xprop-bad ci-flow withdrawn-check floorplan-check
+CI_JOBS := model-check function xprop xprop-bad power-up power-up-bad ci-flow withdrawn-check floorplan-check
 
 ci:
 	$(MAKE) -j 4 -O $(CI_JOBS)
@@ -37,7 +37,7 @@ early: $(PLACED)
 # the project's own scripts. A failure of one does not stop the others, and any failure fails the target.
 # The own checks write to files of their own, so four run at a time.
 OWN_CHECK_JOBS := 4
-OWN_CHECKS := xprop xprop-bad withdrawn-check floorplan-check floorplan-check-routed floorplan-check-routed-bad \
+OWN_CHECKS := xprop xprop-bad power-up power-up-bad withdrawn-check floorplan-check floorplan-check-routed floorplan-check-routed-bad \
   clock-report clock-report-bad targets-check targets-check-bad scan-sim scan-sim-bad wells-check wells-check-bad
 
 signoff: $(SFN_BUILD)/6_final.gds

@@ -92,7 +92,8 @@
       "+test=fifo_full",
       "+test=ahb",
       "+test=bist",
-      "+test=meets"
+      "+test=meets",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -245,8 +245,9 @@ per symbol (0.0114 Hz a step, +-375 Hz). Both are zero after core reset. When a 
 every phase advances by w[s] x dt, with dt = (t - t_prev) mod 122880 the symbol times since the previous accepted
 symbol (0 for the first symbol after reset, after the block is enabled or after BIST exit), and the symbol is
 derotated by the new phase. The phase runs on across integrations and is never restarted by one. The active frequency
-takes the tracker's estimate only when an integration opens. A result r (25-bit I and Q) is derotated with the table
-of the correlator at q = phi[s][19:10]::
+takes the tracker's estimate only when an integration opens. The new phases are stored together once every site has
+advanced, so an advance that BIST entry or a cleared CTRL.enable cuts short leaves every phase as it was. A result r
+(25-bit I and Q) is derotated with the table of the correlator at q = phi[s][19:10]::
 
     z_I = (r_I*C + r_Q*S + 1024) >>> 11
     z_Q = (r_Q*C - r_I*S + 1024) >>> 11

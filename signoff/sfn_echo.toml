@@ -128,6 +128,12 @@ command = "make xprop"
 says = "read of 0x004 returned"
 
 [[fault]]
+name = "power_up_tracker_gates"
+build = '''sed -i -E 's/(\.enable +\((delay|doppler)_store\[s\]) \|\| !rst_n\)/\1)/' rtl/site_tracker.sv'''
+command = "make power-up"
+says = "at reset is"
+
+[[fault]]
 name = "withdrawn_unfiltered"
 build = "sed -i 's/ if shape not in WITHDRAWN//' scripts/memory_list.py"
 command = "make withdrawn-check"
