@@ -191,3 +191,60 @@ Not covered
   ``sync_bit`` inputs.
 - The clock phases are the same in every run.
 - The model runs only in the coverage check. gatesim was not run, and the netlists have no model.
+
+Power-up and cut phase advance (tb-1, bench-2, function-1)
+----------------------------------------------------------
+
+Two faults of releases 1.0 and 1.0.1 were found outside the bench, so the bench gained a test for each, run first on
+the released RTL (tb-1, at 440b830) and then on the repaired RTL (bench-2 and function-1, at 2a13e4d).
+
+The power-up run (``+test=power_up``) holds all three resets low from time 0, so the design sees no reset edge, and
+then checks every register's reset value and runs the meets case. Verilator draws every flop's start value from the
+run's seed (``--x-initial unique``, ``+verilator+rand+reset+2``). On the released RTL six of 48 seeds kept random
+tracker state, the seeds whose synchronised core reset starts low, for example::
+
+    ERROR    4177.7 ns: SITE_TRACK[0] at reset is 0000000092d78bda, expected 0000000000000000
+
+Sign-off's bench runs the test with seed 11, one of the six, and ``make power-up`` with all 48. On the repaired RTL
+all 48 pass, and ``make power-up-bad``, which takes the reset term out of the tracker's two site gates, fails on 6 of
+48 with a SITE_TRACK reset value, as it must. The bench switches the RTL's assertions off until the resets are
+released, since 4 of 16 seeds stopped at 4 ns on gate assertions while the reset synchroniser started high.
+
+The bist run now writes SITE_TRACK estimates of 3000 + 2500 x s, takes one symbol as the first of an integration
+after a core reset and reads its profile through the memory test port as the reference, then sends a symbol with
+dt = 4 and raises bist_en 30, 130 and 230 cycles after its last word. After each exit the next symbol must give the
+reference profile for every site. A second part clears CTRL.enable 120 cycles after the last word and sets it again,
+and the waiting symbol must then match the reference. On the released RTL::
+
+    ERROR 2011196.1 ns: symbol after BIST entry 30 cycles into a phase advance: the profiles of sites 0 differ from the reference
+    ERROR 2284364.3 ns: symbol after BIST entry 130 cycles into a phase advance: the profiles of sites 0 1 2 3 4 5 differ from the reference
+    ERROR 2535754.5 ns: symbol after BIST entry 230 cycles into a phase advance: the profiles of sites 0 1 2 3 4 5 6 7 8 9 10 11 differ from the reference
+    ERROR 3031799.1 ns: symbol taken after CTRL.enable was cleared 120 cycles into its phase advance: the profiles of sites 0 1 2 3 4 5 differ from the reference
+
+The three BIST cuts run one after another without a reset between them, so on a design that keeps part of an
+advance a later cut also carries the earlier cuts' sites. They run in rising order, so each cut's own sites still
+show.
+
+.. list-table:: The bench on the released and the repaired RTL
+   :header-rows: 1
+
+   * - Figure
+     - tb-1 (440b830)
+     - bench-2, function-1 (2a13e4d)
+   * - bench runs passed
+     - 10 of 11, the bist run fails (the power-up run was not yet among sign-off's runs)
+     - 12 of 12
+   * - ``make power-up``
+     - 42 of 48 seeds pass, 11, 21, 24, 29, 43 and 45 fail
+     - 48 of 48
+   * - coverage, lines and branches
+     - not run
+     - 100.0% and 99.5%
+   * - mutants, all and control
+     - not run
+     - 27 of 30 and 19 of 20, the four survivors of gate-1 (runs/mutants.rst)
+   * - time of all runs
+     - 59.0 s for the 11 runs before the change, 64.4 s after it
+     - 67 s (bench-2), 65 s (function-1)
+
+The times were read under load from other runs and vary by about 10 s between repeats. They stay over the 40 s aim.
