@@ -35,16 +35,23 @@ early: $(PLACED)
 # SIGN-OFF
 # Every stage to GDS, the hand-off views that sign-off compares with the released ones, the full sign-off run and
 # the project's own scripts. A failure of one does not stop the others, and any failure fails the target.
-# The own checks write to files of their own, so four run at a time.
-OWN_CHECK_JOBS := 4
+# The own checks write to files of their own. All but the clock report, which reads sign-off's parasitics, run three
+# at a time beside sign-off, and their output follows sign-off's.
+OWN_CHECK_JOBS := 3
+CLOCK_CHECKS := clock-report clock-report-bad
 OWN_CHECKS := xprop xprop-bad power-up power-up-bad withdrawn-check floorplan-check floorplan-check-routed floorplan-check-routed-bad \
-  clock-report clock-report-bad targets-check targets-check-bad scan-sim scan-sim-bad wells-check wells-check-bad
+  targets-check targets-check-bad scan-sim scan-sim-bad wells-check wells-check-bad $(CLOCK_CHECKS)
+OWN_CHECKS_LOG := build/signoff/own_checks.log
 
 signoff: $(SFN_BUILD)/6_final.gds
 	status=0; \
 	$(MAKE) handoff || status=1; \
+	mkdir -p $(dir $(OWN_CHECKS_LOG)); \
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) -O $(filter-out $(CLOCK_CHECKS),$(OWN_CHECKS)) > $(OWN_CHECKS_LOG) 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/sfn_echo || status=1; \
-	$(MAKE) -k -j $(OWN_CHECK_JOBS) -O own-checks CLOCK_SPEF_SLOW=$(SFN_ROOT)/build/signoff/sfn_echo/parasitics/slow_1p08V_125C.spef \
+	wait $$checks || status=1; \
+	cat $(OWN_CHECKS_LOG); \
+	$(MAKE) -k -j 2 -O $(CLOCK_CHECKS) CLOCK_SPEF_SLOW=$(SFN_ROOT)/build/signoff/sfn_echo/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(SFN_ROOT)/build/signoff/sfn_echo/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status
 
