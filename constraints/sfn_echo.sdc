@@ -96,7 +96,8 @@ foreach {clock budget chains} {core_clk 4.3 {0 1 2 3 4 5} fe_clk 14.6 {6} hclk 1
 # SCAN ENABLE
 # One tester pin switches every chain, so in shift scan_en takes the tightest scan port budget, the core domain's
 # 4.3 ns, on each of the three clocks. In function it is held at 0, but its minimum stays, so that the flow, which
-# frees scan_en in the functional clocks, repairs its hold and leaves its setup to the shift period.
+# frees scan_en in the functional clocks, repairs its hold and leaves its setup to the shift period. Timed from one
+# clock into another domain, scan_en's paths are crossings and take the crossings' bounds below.
 foreach clock {core_clk fe_clk hclk} {
   set outside [at_mean_arrival $clock]
   if {$mode eq "shift"} {
@@ -104,9 +105,11 @@ foreach clock {core_clk fe_clk hclk} {
   }
   set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
 }
-foreach {launch capture} {core_clk fe_clk core_clk hclk fe_clk core_clk fe_clk hclk hclk core_clk hclk fe_clk} {
-  # Each domain's flops are timed against scan_en's delay on their own clock only.
-  set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+foreach {launch capture} {fe_clk hclk hclk fe_clk} {
+  # fe_clk and hclk share no other crossing, so scan_en's paths between them get a bound of their own.
+  set_max_delay -ignore_clock_latency 8.68 -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+  # Asynchronous clocks have no hold relation.
+  set_false_path -hold -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
 }
 
 # CLOCK CROSSINGS
