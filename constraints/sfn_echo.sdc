@@ -94,15 +94,13 @@ foreach {clock budget chains} {core_clk 4.3 {0 1 2 3 4 5} fe_clk 14.6 {6} hclk 1
 }
 
 # SCAN ENABLE
-# One tester pin switches every chain, so in shift scan_en takes the tightest scan port budget, the core domain's
-# 4.3 ns, on each of the three clocks. In function it is held at 0, but its minimum stays, so that the flow, which
-# frees scan_en in the functional clocks, repairs its hold and leaves its setup to the shift period. Timed from one
-# clock into another domain, scan_en's paths are crossings and take the crossings' bounds below.
+# One tester pin switches every chain, so scan_en takes the tightest scan port budget, the core domain's 4.3 ns, on
+# each of the three clocks. Timed from one clock into another domain, its paths are crossings and take the crossings'
+# bounds below, which bind far more than the shift period. In function it is held at 0, and the delays stay so that
+# the flow, which frees scan_en, keeps its tree within those bounds.
 foreach clock {core_clk fe_clk hclk} {
   set outside [at_mean_arrival $clock]
-  if {$mode eq "shift"} {
-    set_input_delay {*}$outside -max 4.3 -add_delay [get_ports scan_en]
-  }
+  set_input_delay {*}$outside -max 4.3 -add_delay [get_ports scan_en]
   set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
 }
 foreach {launch capture} {fe_clk hclk hclk fe_clk} {

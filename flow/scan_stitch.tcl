@@ -149,8 +149,8 @@ foreach chain $chains {
 set chains $ended
 
 # SCAN ENABLE
-# The scan enable already reaches the clock gates through its port buffer. Every scan flop joins that net, and design
-# repair then builds its tree.
+# The scan enable already reaches the clock gates through its port buffer. Every scan flop joins that net, and its
+# tree is built after the stitch.
 set enable_port [$block findBTerm scan_en]
 set enable_net [$enable_port getNet]
 set enable_loads [lmap iterm [$enable_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -215,6 +215,124 @@ foreach chain $chains {
     $chain_index $clock $chain_index $chain_index [join $names ", "]]
   puts "scan: chain $chain_index on $clock, [llength $flops] flops"
   incr chain_index
+}
+
+# SCAN ENABLE TREE
+# Left to design repair, the scan enable became a row of up to 25 sg13g2_buf_1 that reached some clock gates 19 ns
+# after the pin (rec-9), while in shift every crossing of scan_en between clock domains must arrive within the 8.68 ns
+# bound. Its pins are grouped by place, eight at most to a buffer, level by level up to the port buffer. The fe_clk
+# and hclk pins get a tree of their own, since scan_en launched at the core clock's later mean arrival reaches them
+# within that bound only by a short path.
+proc location_groups {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set groups [expr {([llength $items] + $size - 1) / $size}]
+  set first [expr {(($groups + 1) / 2) * $size}]
+  return [concat [location_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [location_groups [lrange $sorted $first end] $size]]
+}
+
+proc enable_tree {items name top} {
+  set level 0
+  while {[llength $items] > $top} {
+    set master [[ord::get_db] findMaster [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 2)}]]]
+    set next {}
+    set index 0
+    foreach group [location_groups $items 8] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+      set buffer [odb::dbInst_create $::block $master ${name}_${level}_$index]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $::block ${name}_${level}_$index]
+      [$buffer findITerm X] connect $net
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr index
+    }
+    puts "scan enable: $name level $level, $index [$master getName]"
+    set items $next
+    incr level
+  }
+  return [lmap item $items {lindex $item 2}]
+}
+
+# A clock gate's domain is that of the clock port behind it, through any gate ahead of it.
+proc gate_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "GCLK"} {
+      return core_clk
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return [expr {$net eq "NULL" ? "core_clk" : [[lindex [$net getBTerms] 0] getName]}]
+}
+
+# The placement stage's repair has already buffered the net to the clock gates. Those buffers give way to the tree.
+set old_buffers {}
+set sinks {}
+set pending [list $enable_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      lappend pending [[$inst findITerm X] getNet]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+
+set core_pins {}
+set edge_pins {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[dict exists $domain_of $name]} {
+    set clock [dict get $domain_of $name]
+  } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set clock [gate_clock $inst]
+  } else {
+    error "scan enable: $name ([[$inst getMaster] getName]) is neither a scan flop nor a clock gate"
+  }
+  lassign [location $inst] x y
+  if {$clock eq "core_clk"} {
+    lappend core_pins [list $x $y $iterm]
+  } else {
+    lappend edge_pins [list $x $y $iterm]
+  }
+}
+puts "scan enable: [llength $core_pins] core_clk pins, [llength $edge_pins] fe_clk and hclk pins"
+foreach top [concat [enable_tree $core_pins scan_enable_core 4] [enable_tree $edge_pins scan_enable_edge 4]] {
+  $top connect $enable_net
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "scan enable: [llength $old_buffers] buffers of the placement repair taken out"
+set enable_driver [$enable_net getFirstOutput]
+if {$enable_driver ne "NULL"} {
+  [$enable_driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
 }
 
 set file [open $build/scan_chains.json w]
