@@ -164,14 +164,10 @@ proc route_with_retries {route_arguments} {
       return
     }
     puts "route: [llength $nets] nets in violations lose their wires, attempt $attempt: [lmap net $nets {$net getName}]"
-    global_route -start_incremental
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+    if {$attempt == 2} {
+      drop_rules $nets
     }
-    global_route -end_incremental
+    reroute_nets $nets
     route_connected $route_arguments
   }
   puts "route: [llength [violation_nets $report]] nets still in violations"
@@ -179,23 +175,24 @@ proc route_with_retries {route_arguments} {
 
 # OPEN PINS
 # The second ECO round of rec-8c stopped twice with open pins on three clock trunk nets that the round had not
-# changed (DRT-0206). The router writes its wires to the database before it stops, so the nets under a non-default
-# rule then lose their wires and get new global routes, and the router runs once more. A second stop ends the stage.
-proc route_connected {route_arguments} {
-  if {![catch {detailed_route {*}$route_arguments} message]} {
-    return
-  }
-  if {![string match "*DRT-0206*" $message] && ![string match "*checkConnectivity*" $message]} {
-    error $message
-  }
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
+# changed (DRT-0206), and rec-9's on four. The router writes its wires to the database before it stops, so the nets
+# under a non-default rule then lose their wires and get new global routes, and the router runs once more. In rec-9
+# that route kept a short on one trunk net through two more routes. A second stop, like a second retry of the
+# violations, therefore takes the nets off their rule, so that they route at the default width and spacing.
+proc drop_rules {nets} {
+  set dropped {}
+  foreach net $nets {
     if {[$net getNonDefaultRule] ne "NULL"} {
-      lappend nets $net
+      $net setNonDefaultRule NULL
+      lappend dropped [$net getName]
     }
   }
-  puts "route: open pins after the route ($message); [llength $nets] nets under a non-default rule lose their\
-    wires: [lmap net $nets {$net getName}]"
+  if {[llength $dropped]} {
+    puts "route: [llength $dropped] nets taken off their non-default rule: $dropped"
+  }
+}
+
+proc reroute_nets {nets} {
   global_route -start_incremental
   foreach net $nets {
     set wire [$net getWire]
@@ -204,47 +201,27 @@ proc route_connected {route_arguments} {
     }
   }
   global_route -end_incremental
-  detailed_route {*}$route_arguments
 }
 
-# Nets that the routed wires put over the antenna ratio get diodes, in room freed by taking the fill out, and are
-# routed again, for the given number of rounds at most; each round is a full pass of the detailed router (about
-# 15 minutes here). The count at the end goes to the stage's log and report.
-proc repair_routed_antennas {stage route_arguments rounds} {
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set nets [antenna_nets $::build/${stage}_antennas_$round.rpt]
-    puts "antennas: $nets nets over the ratio after routing round $round"
-    if {$nets == 0} {
-      break
+proc route_connected {route_arguments} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend nets $net
     }
-    remove_fillers
-    # Each sink pin over the ratio gets a diode at its cell, placed here rather than by the router's antenna repair:
-    # a diode on a channel net must stand in the channel, which admits only its group, and the repair's own
-    # legalizer cannot reach past the banks on either side (DPL-0036, rec-1 and rec-2). Diodes that land in the
-    # channel or on its edge join its group, so that the legalizer may keep them there. Every net whose pins the
-    # diodes or the legalizer moved loses its wires and gets new global routes, since the detailed router cannot
-    # reach a moved pin from the old guides (DRT-0206, rec-2).
-    global_route -start_incremental
-    set before [net_pins]
-    insert_diodes $::build/${stage}_antennas_$round.rpt diode_${stage}_$round
-    join_channel_edge [[ord::get_db_block] findRegion accumulator_channel]
-    join_channel
-    detailed_placement
-    puts "antennas: [unroute_changed_nets $before] nets changed by the diodes"
-    global_route -end_incremental
-    place_fill
-    route_with_retries $route_arguments
   }
-  set nets [antenna_nets $::build/${stage}_antennas.rpt]
-  puts "antennas: $nets nets over the ratio at the end of the stage"
-  return $nets
-}
-
-proc report_slack {label} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-    puts "$label: $corner setup [format %.3f $setup] hold [format %.3f $hold] ns"
+  for {set attempt 0} {$attempt <= 2} {incr attempt} {
+    if {![catch {detailed_route {*}$route_arguments} message]} {
+      return
+    }
+    if {$attempt == 2 || (![string match "*DRT-0206*" $message] && ![string match "*checkConnectivity*" $message])} {
+      error $message
+    }
+    puts "route: open pins after the route ($message); [llength $nets] nets under a non-default rule lose their\
+      wires: [lmap net $nets {$net getName}]"
+    if {$attempt == 1} {
+      drop_rules $nets
+    }
+    reroute_nets $nets
   }
 }
