@@ -1011,3 +1011,32 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 0 after the first round
      -
      - routing.rst
+   * - tb-1
+     - the bench's power-up run and cut phase advances on the released RTL (440b830): the bist run fails on all four
+       cuts, and 6 of 48 power-up seeds keep random SITE_TRACK values
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench.rst
+   * - bench-2
+     - sign-off's bench with the power-up run on the repaired RTL (2a13e4d): 12 of 12 runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench.rst
+   * - function-1
+     - make function on the repaired RTL (2a13e4d): lines 100%, branches 99.5%, mutants 27 of 30 and 19 of 20 with
+       gate-1's four survivors
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench.rst
