@@ -225,3 +225,45 @@ proc route_connected {route_arguments} {
     reroute_nets $nets
   }
 }
+
+# Nets that the routed wires put over the antenna ratio get diodes, in room freed by taking the fill out, and are
+# routed again, for the given number of rounds at most; each round is a full pass of the detailed router (about
+# 15 minutes here). The count at the end goes to the stage's log and report.
+proc repair_routed_antennas {stage route_arguments rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set nets [antenna_nets $::build/${stage}_antennas_$round.rpt]
+    puts "antennas: $nets nets over the ratio after routing round $round"
+    if {$nets == 0} {
+      break
+    }
+    remove_fillers
+    # Each sink pin over the ratio gets a diode at its cell, placed here rather than by the router's antenna repair:
+    # a diode on a channel net must stand in the channel, which admits only its group, and the repair's own
+    # legalizer cannot reach past the banks on either side (DPL-0036, rec-1 and rec-2). Diodes that land in the
+    # channel or on its edge join its group, so that the legalizer may keep them there. Every net whose pins the
+    # diodes or the legalizer moved loses its wires and gets new global routes, since the detailed router cannot
+    # reach a moved pin from the old guides (DRT-0206, rec-2).
+    global_route -start_incremental
+    set before [net_pins]
+    insert_diodes $::build/${stage}_antennas_$round.rpt diode_${stage}_$round
+    join_channel_edge [[ord::get_db_block] findRegion accumulator_channel]
+    join_channel
+    detailed_placement
+    puts "antennas: [unroute_changed_nets $before] nets changed by the diodes"
+    global_route -end_incremental
+    place_fill
+    route_with_retries $route_arguments
+  }
+  set nets [antenna_nets $::build/${stage}_antennas.rpt]
+  puts "antennas: $nets nets over the ratio at the end of the stage"
+  return $nets
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts "$label: $corner setup [format %.3f $setup] hold [format %.3f $hold] ns"
+  }
+}
