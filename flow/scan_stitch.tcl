@@ -238,6 +238,8 @@ proc location_groups {items size} {
     [location_groups [lrange $sorted $first end] $size]]
 }
 
+# A net takes a name of its own, apart from its buffer's: a SPEF reader takes NAME:NODE for a pin of an instance
+# NAME where one exists, so a net named like an instance loses its parasitics (STA-1652).
 proc enable_tree {items name top} {
   set level 0
   while {[llength $items] > $top} {
@@ -250,7 +252,7 @@ proc enable_tree {items name top} {
       set buffer [odb::dbInst_create $::block $master ${name}_${level}_$index]
       $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $::block ${name}_${level}_$index]
+      set net [odb::dbNet_create $::block ${name}_${level}_${index}_net]
       [$buffer findITerm X] connect $net
       foreach item $group {
         set iterm [lindex $item 2]
