@@ -151,3 +151,37 @@ scan-3, routed netlist
 
 The shift took 677 s beside the sign-off run. scan-sim-bad was not repeated on this netlist; it ran on the stitched
 netlist (see above).
+
+Scan enable timing in shift
+---------------------------
+
+In shift, test_mode alone is held by case analysis, and scan_en has 4.3 ns of outside delay on each of the three
+clocks, from each clock's mean arrival. A path from scan_en's delay on one clock to a flop of another domain is a
+crossing and takes the crossings' 8.68 ns bound, which counts the outside delay and the mean arrival of the launching
+clock (1.3 ns for fe_clk, 2.6 ns for core_clk on these layouts). The bound therefore leaves the tree about 2.8 ns to
+the core domain's pins, from fe_clk's delay, and about 1.5 ns to the fe_clk and hclk pins, from core_clk's, while the
+40 ns shift period itself leaves over 30 ns.
+
+.. list-table:: scan_en's worst crossing in shift, slow corner
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Worst crossing (ns)
+     - Parasitics
+   * - scanen-1 (rec-9, sign-off)
+     - built by design repair: rows of up to 25 sg13g2_buf_1, 19.3 ns to the tracker's clock gates
+     - -16.42, 13,335 endpoints
+     - sign-off's extraction
+   * - scanen-2 (trial of d83205f's stitch, tree stage)
+     - by location, eight pins to a buffer, the fe_clk and hclk pins on their own tree
+     - -0.74, into the accumulator's clock gates after 3.4 ns of tree
+     - placement estimates scaled by 1.25
+   * - scanen-3 (rec-10, detailed route before the ECO)
+     - as scanen-2, from a clean rebuild
+     - -0.13, into report FIFO entries (TNS -1.18 ns over all of shift)
+     - the flow's extraction
+
+On rec-10's routed wires scan_en reaches the pilot FIFO's clock gates 7.06 ns into the fe_clk period and the
+tracker's clock gates 9.44 ns into the core period, against 40 ns, and its worst hold in shift is +0.19 ns (fe_clk,
+fast). The ECO times the same crossings, since scan_en's maximum also stands in the flow's sessions.
