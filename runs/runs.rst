@@ -1040,3 +1040,24 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - bench.rst
+   * - rec-9
+     - the repaired RTL and constraints through two ECO rounds in the project's checkout (make route at ca043eb, then
+       make signoff from 1b143cf), and sign-off's timing, electrical, power and routing checks on its final database:
+       6 setup and 4 hold misses in function, scan_en's crossings missed in shift, 58.2 mW
+     - -1.626 at sign-off
+     - -6.0
+     - -0.032 (fast)
+     - 0
+     - 0 routing violations
+     -
+     - routing.rst
+   * - scanen-1 to scanen-3
+     - scan_en's worst crossing in shift: design repair's tree on rec-9 (-16.42 ns), a tree by location at a trial's
+       tree stage (-0.74 ns, estimates) and on rec-10's routed wires (-0.13 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan.rst
