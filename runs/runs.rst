@@ -1051,9 +1051,10 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 0 routing violations
      -
      - routing.rst
-   * - scanen-1 to scanen-3
+   * - scanen-1 to scanen-4
      - scan_en's worst crossing in shift: design repair's tree on rec-9 (-16.42 ns), a tree by location at a trial's
-       tree stage (-0.74 ns, estimates) and on rec-10's routed wires (-0.13 ns)
+       tree stage (-0.74 ns, estimates), on rec-10's routed wires (-0.13 ns) and after its first ECO round at
+       sign-off (-0.054 ns, 24 endpoints)
      -
      -
      -
@@ -1061,3 +1062,24 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - scan.rst
+   * - rec-10
+     - clean make signoff of main at d83205f, fast-forwarded to b46878f before detailed routing: global route
+       -0.261 ns, detailed route clean; antenna rounds by hand after the stage lost its procedure; the first ECO
+       round left 30 nets with router markers; stopped at the second round
+     - -0.261 at global route
+     -
+     - +0.009 at global route (fast)
+     - 0
+     - 0 before the ECO
+     -
+     - routing.rst
+   * - rec-10-eco1
+     - sign-off's timing, electrical, power, routing and antenna checks on rec-10's first ECO round: 4 setup and 18
+       hold misses in function, scan_en -0.054 ns in shift, 3 Metal2 spacing markers on trunk nets, 57.5 mW
+     - -1.186 at sign-off
+     - -2.4
+     - -0.147 (fast)
+     -
+     - 3 spacing
+     -
+     - routing.rst

@@ -181,6 +181,10 @@ the core domain's pins, from fe_clk's delay, and about 1.5 ns to the fe_clk and 
      - as scanen-2, from a clean rebuild
      - -0.13, into report FIFO entries (TNS -1.18 ns over all of shift)
      - the flow's extraction
+   * - scanen-4 (rec-10 after its first ECO round, sign-off)
+     - as scanen-3, repaired by the round in the functional clocks
+     - -0.054, 24 endpoints, into the report FIFO's read pointer
+     - sign-off's extraction
 
 On rec-10's routed wires scan_en reaches the pilot FIFO's clock gates 7.06 ns into the fe_clk period and the
 tracker's clock gates 9.44 ns into the core period, against 40 ns, and its worst hold in shift is +0.19 ns (fe_clk,
