@@ -185,9 +185,8 @@ Core side (core_clk, through the handshake):
      - STATUS
      - RO, W1C
      - [0] report_overflow W1C, [1] stream_error W1C, [2] symbol_dropped W1C, [3] busy RO (an integration is open
-       or its copy, extraction or reports run; it is 0 for one core cycle between a copy pass and its extraction,
-       and for one cycle between the last report of an integration and the open of the next when a symbol waits),
-       [4] bist RO
+       or its copy, extraction or reports run, with no gap between them; it is 0 for one core cycle between the last
+       report of an integration and the open of the next when a symbol waits), [4] bist RO
    * - 0x048
      - INT_CONFIG
      - RW

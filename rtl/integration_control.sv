@@ -291,7 +291,8 @@ module integration_control (
   assign advance_start      = state == MEASURE && ((!open && !extract_busy) || (open && member)) && !halt;
   assign copy_start         = state == COPY_WAIT && !extract_busy && !halt;
   assign accepting          = state == RUN;
-  assign busy               = open;
+  // extract_start covers the cycle between the copy pass's end and the extractor leaving IDLE
+  assign busy               = open || extract_start;
   assign integration_number = integrations_done[7:0];
 
   // SYMBOL TIME
