@@ -248,3 +248,78 @@ show.
      - 67 s (bench-2), 65 s (function-1)
 
 The times were read under load from other runs and vary by about 10 s between repeats. They stay over the 40 s aim.
+
+STATUS.busy across the copy pass (busy-1, busy-2)
+-------------------------------------------------
+
+STATUS.busy fell for one core cycle between the end of an integration's copy pass and the start of its extraction,
+and e39fcf3 holds it there. The interface specification (Registers, STATUS) allows no gap before the last report,
+and a driver that reads busy 0 takes every record of the integration to be in the report FIFO. Reads of STATUS
+back to back come about 23 core cycles apart, so a one-cycle gap shows only when a read happens to sample it.
+
+The fifo_full run now ends with three trials, each from a reset of all three domains. The bench already has the
+twelve runs that sign-off allows, so the trials join an existing run. A bench under sign-off may not look inside
+the design, so the trials aim a register read at one core cycle instead.
+
+- One pattern symbol at a reference position opens an integration with L = 40 and N = 1, IRQ_ENABLE = 3, every
+  subframe mapped and all 16 sites enabled. No one reads the report FIFO, so 5 of the 16 records fit and 11 are
+  dropped.
+- INTEGRATIONS counts the integration when its copy pass ends. The first cycle in which a read sees the count is
+  therefore the first cycle of the hand-over to extraction, and busy must read 1 in it.
+- A core register read samples the fourth core edge after the first one that follows the end of its address
+  phase, and the core side sees a pilot word at the first core edge after the third fe_clk edge that follows its
+  transfer. The bench picks the symbol's lead, 0 to 15 fe_clk cycles, so that an hclk edge falls in the core cycle
+  it needs, and then times the read's address phase from the last word.
+- The first two trials read INTEGRATIONS one edge before the aimed edge and on it, and they must return 0 and 1.
+  The third reads STATUS on that edge and must see busy 1. It then reads STATUS back to back until busy reads 0.
+  At that point REPORT_LEVEL must be 30, report_overflow and both IRQ_STATUS bits set, and INTEGRATIONS 1 with 1
+  symbol. REPORT_LEVEL and all 16 SITE_TRACK values must then stay as they are for 3,000 cycles.
+
+The two latencies and the 20,043 core edges from the crossing to the aimed read are measured on this design and
+held as constants in the bench. A change of the design's timing fails one of the first two trials and calls for a
+new measurement. We took them from a scratch copy of the bench, not committed, that watched the design's busy,
+its integration count and its register requests. In that copy 37 trials at many fe_clk and hclk phases gave the
+same crossing, and 36 trials aimed at INTEGRATIONS, on both RTLs, read 0 one edge early and 1 on the edge. All 5
+STATUS trials aimed on the old RTL read busy 0, and all 5 on e39fcf3 read 1.
+
+busy-1
+~~~~~~
+
+busy-1 is ``signoff run --only design,bench -j 3`` with the bench change and integration_control's busy put back
+to ``assign busy = open;``, as it was at 6dd22c8. The fifo_full run fails and the other 11 runs pass::
+
+    FAIL  bench        16 of 17 items passed, 46 s
+            fail run/test=fifo_full: BENCH FAIL, after: ERROR 1899697.7 ns: STATUS.busy in the first cycle of the
+            count, 20043 core edges after the crossing is 0000000000000000, expected 0000000000000008
+
+The run's log goes on with what a driver then sees::
+
+    ERROR 1899757.7 ns: STATUS.busy in the first cycle of the count: REPORT_LEVEL once STATUS.busy reads 0 is 0000000000000000, expected 000000000000001e
+    ERROR 1899757.7 ns: STATUS.busy in the first cycle of the count: STATUS.report_overflow once STATUS.busy reads 0 is 0000000000000000, expected 0000000000000001
+    ERROR 1899817.7 ns: STATUS.busy in the first cycle of the count: IRQ_STATUS once STATUS.busy reads 0 is 0000000000000000, expected 0000000000000003
+    ERROR 1929577.7 ns: STATUS.busy in the first cycle of the count: SITE_TRACK[0] 3000 cycles after STATUS.busy read 0 is 0000000000000100, expected 0000000000000000
+
+SITE_TRACK[1] to [4] fail in the same way, and STATUS at the end reads 0x09, since the extraction is still running.
+Both INTEGRATIONS trials passed, so the aim held.
+
+busy-2
+~~~~~~
+
+busy-2 is the same command on e39fcf3 with the bench change::
+
+    PASS  bench        17 of 17 items passed, 47 s
+            note: the runs took 64 s in all; over 40 s makes gatesim and mutants slow
+    figures: bench_symbol_cycles=19244 bench_writeback_cycles=3 bench_extract_cycles=8
+
+The three trials read 0x00000000, 0x00010001 and 0x00000008. The fifo_full run took 5.2 s of wall time against
+3.4 s before the change, and the bench check reported 64 s for all runs both before and after. The other 11 runs
+do not reach the new trials, and the figures are unchanged.
+
+Not covered
+~~~~~~~~~~~
+
+- The aimed read covers the hand-over from copy to extraction alone. The other hand-overs are seen only by the
+  reads that follow, once in about 23 core cycles.
+- No trial has a symbol waiting, so neither the integration boundary where the closing symbol opens the next
+  integration nor busy's one allowed cycle at 0 is tested.
+- Coverage, mutants and gatesim were not run with the change.

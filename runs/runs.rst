@@ -1083,3 +1083,22 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 3 spacing
      -
      - routing.rst
+   * - busy-1
+     - sign-off's bench with the aimed STATUS.busy trials on e39fcf3 with busy put back to its 6dd22c8 line: the
+       fifo_full run fails, busy reads 0 in the first cycle after the copy pass and REPORT_LEVEL then reads 0
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench.rst
+   * - busy-2
+     - sign-off's bench with the aimed STATUS.busy trials on e39fcf3: 12 of 12 runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench.rst

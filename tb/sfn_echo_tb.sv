@@ -3157,6 +3157,145 @@ module sfn_echo_tb;
     for (int epoch = 0; epoch < 3; epoch++) meet_epoch(epoch);
   endtask
 
+  // BUSY ACROSS THE COPY PASS
+  // One reference symbol opens an integration of L = 40 and N = 1 that closes after its correlation. Its 16
+  // records meet an empty report FIFO with no reader, so 5 fit and 11 are dropped. INTEGRATIONS counts the
+  // integration as its copy pass ends, so the first cycle in which a read sees the count is the first of the
+  // hand-over to extraction, and STATUS.busy must read 1 in it. A core register read samples the fourth core
+  // edge after the first one that follows the end of its address phase, so choosing that hclk edge aims the
+  // read at one core cycle. The two constants below were measured on this design. Two trials read INTEGRATIONS
+  // one edge before the aimed one and on it, and if either fails the constants must be measured again.
+  localparam logic [31:0] BUSY_INT_CONFIG = 32'h0000_0128;  // L = 40, N = 1
+  localparam int BUSY_CROSSING_EDGES = 3;   // fe_clk edges from the last word's transfer to its crossing
+  localparam int BUSY_COUNT_EDGES = 20043;  // core edges from the crossing to the first after the address phase
+  localparam int BUSY_LEAD_LIMIT = 16;
+  localparam int BUSY_POLL_CYCLES = 40000;
+  localparam int BUSY_SETTLE_CYCLES = 3000;
+  localparam int BUSY_FIT_WORDS = (FIFO_WORDS / RECORD_WORDS) * RECORD_WORDS;
+  localparam longint FE_PS = longint'(FE_PERIOD * 1000.0);
+
+  // The hclk edge that ends the address phase of a read aimed a number of core edges after the crossing of a
+  // word taken at a time, or 0 when none reaches it. An hclk edge within 0.1 ns of a core edge is not used,
+  // since the simulator then picks which clock acts first.
+  function automatic longint busy_address_edge(input longint word_ps, input int edges);
+    longint target;
+    longint address_edge;
+    target = core_edge_from(word_ps + BUSY_CROSSING_EDGES * FE_PS + 1) + longint'(edges) * meet_core_ps;
+    address_edge = hclk_edge_from(target - meet_core_ps + 100);
+    if (address_edge <= target - 100) return address_edge;
+    return 0;
+  endfunction
+
+  task automatic busy_timed_read(input longint address_edge, input logic [11:0] address, output logic [31:0] data,
+                                 output bit in_time);
+    logic error;
+    bit aborted;
+    data = 32'h0;
+    in_time = to_ps($realtime) + 5 * HCLK_PS < address_edge;
+    if (!in_time) return;
+    bus_acquire();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= HTRANS_IDLE;
+    #((address_edge - HCLK_PS - to_ps($realtime)) / 1000.0 + DRIVE_DELAY);
+    ahb_transfer(address, 1'b0, HSIZE_WORD, HTRANS_NONSEQ, 32'h0, 1'b1, data, error, aborted);
+    bus_release();
+    check(!error && !aborted, $sformatf("timed read of %h ended with ERROR", address));
+  endtask
+
+  // Once busy reads 0 every record is in the FIFO or dropped and the tracker has stored every site.
+  task automatic busy_check_done(input logic [31:0] status, input string what);
+    logic [31:0] data;
+    logic [31:0] track [16];
+    reg_read(REPORT_LEVEL, data);
+    check_value($sformatf("%s: REPORT_LEVEL once STATUS.busy reads 0", what), data, BUSY_FIT_WORDS);
+    check_value($sformatf("%s: STATUS.report_overflow once STATUS.busy reads 0", what), status[REPORT_OVERFLOW], 1'b1);
+    reg_expect(IRQ_STATUS, 32'h3, 32'h3, $sformatf("%s: IRQ_STATUS once STATUS.busy reads 0", what));
+    reg_expect(INTEGRATIONS, 32'hFFFF_FFFF, 32'h0001_0001,
+               $sformatf("%s: INTEGRATIONS once STATUS.busy reads 0", what));
+    for (int site = 15; site >= 0; site--) reg_read(SITE_TRACK + 12'(4 * site), track[site]);
+
+    // nothing moves afterwards
+    core_cycles(BUSY_SETTLE_CYCLES);
+    reg_read(REPORT_LEVEL, data);
+    check_value($sformatf("%s: REPORT_LEVEL %0d cycles later", what, BUSY_SETTLE_CYCLES), data, BUSY_FIT_WORDS);
+    for (int site = 0; site < 16; site++) begin
+      reg_read(SITE_TRACK + 12'(4 * site), data);
+      check_value($sformatf("%s: SITE_TRACK[%0d] %0d cycles after STATUS.busy read 0", what, site, BUSY_SETTLE_CYCLES),
+                  data, track[site]);
+    end
+    reg_expect(STATUS, 32'h1F, 32'h1 << REPORT_OVERFLOW, $sformatf("%s: STATUS at the end", what));
+  endtask
+
+  // One integration from reset and one read aimed at a core edge. With to_end, STATUS is then read back to
+  // back until busy reads 0.
+  task automatic busy_trial(input logic [11:0] address, input int edges, input logic [31:0] mask,
+                            input logic [31:0] expected, input bit to_end, input string what);
+    logic [63:0] descriptor;
+    logic [31:0] data;
+    logic [31:0] status;
+    longint aligned;
+    longint last_word;
+    longint address_edge;
+    realtime deadline;
+    int lead;
+    bit in_time;
+
+    all_reset_now();
+    core_cycles(64);
+    reader_enabled = 1'b0;
+    reg_write(INT_CONFIG, BUSY_INT_CONFIG);
+    reg_write(MBSFN_MAP0, 32'h3FFF_FFFF);
+    reg_write(MBSFN_MAP1, 32'h3FF);
+    reg_write(IRQ_ENABLE, 32'h3);
+    reg_write(CTRL, 32'h1);
+
+    // a lead that puts an hclk edge in the core cycle before the aimed edge
+    fe_step();
+    aligned = to_ps($realtime - DRIVE_DELAY);
+    lead = 0;
+    while (lead < BUSY_LEAD_LIMIT && busy_address_edge(aligned + (lead + SYMBOL_WORDS) * FE_PS, edges) == 0) lead++;
+    check(lead < BUSY_LEAD_LIMIT, $sformatf("%s: no lead of the symbol lets an hclk edge reach the aimed cycle", what));
+    if (lead >= BUSY_LEAD_LIMIT) return;
+
+    // the symbol, one word per fe_clk cycle
+    repeat (lead) fe_step();
+    descriptor = make_descriptor(300, 4, 2, SYMBOL_WORDS);
+    descriptor[PATTERN_FLAG] = 1'b1;
+    send_words(descriptor, 0, SYMBOL_WORDS);
+    symbols_sent++;
+    last_word = to_ps($realtime - DRIVE_DELAY);
+    check(last_word == aligned + (lead + SYMBOL_WORDS) * FE_PS,
+          $sformatf("%s: the symbol's last word was taken at %0.3f ns, not %0.3f ns", what, last_word / 1000.0,
+                    (aligned + (lead + SYMBOL_WORDS) * FE_PS) / 1000.0));
+
+    // the aimed read
+    address_edge = busy_address_edge(last_word, edges);
+    busy_timed_read(address_edge, address, data, in_time);
+    check(in_time, $sformatf("%s: the bench missed the aimed read", what));
+    if (!in_time) return;
+    $display("NOTE: %s: last word at %0.3f ns after a lead of %0d, address phase ending at %0.3f ns, read %h",
+             what, last_word / 1000.0, lead, address_edge / 1000.0, data);
+    check_value($sformatf("%s, %0d core edges after the crossing", what, edges), data & mask, expected);
+    if (!to_end) return;
+
+    // STATUS until busy reads 0
+    status = data;
+    deadline = $realtime + BUSY_POLL_CYCLES * core_period;
+    while (status[BUSY] && $realtime < deadline) reg_read(STATUS, status);
+    check(!status[BUSY], $sformatf("%s: STATUS.busy still 1 after %0d cycles", what, BUSY_POLL_CYCLES));
+    if (!status[BUSY]) busy_check_done(status, what);
+  endtask
+
+  task automatic test_busy_hold();
+    watchdog_ns = $realtime + 3.0e6;
+    meet_core_ps = to_ps(core_period);
+    busy_trial(INTEGRATIONS, BUSY_COUNT_EDGES - 1, 32'hFFFF_FFFF, 32'h0, 1'b0, "INTEGRATIONS a cycle before the count");
+    busy_trial(INTEGRATIONS, BUSY_COUNT_EDGES, 32'hFFFF_FFFF, 32'h0001_0001, 1'b0,
+               "INTEGRATIONS in the first cycle of the count");
+    busy_trial(STATUS, BUSY_COUNT_EDGES, 32'h1 << BUSY, 32'h1 << BUSY, 1'b1,
+               "STATUS.busy in the first cycle of the count");
+  endtask
+
   // POWER-UP
   task automatic test_power_up();
     check(!irq, "irq high after power-up");
@@ -3188,7 +3327,11 @@ module sfn_echo_tb;
       "full_scale": names = '{"full_scale_quick", "extreme_words"};
       "doppler": names = '{"doppler_wrap", "doppler_loop_quick", "doppler_saturation"};
       "stream_errors": names = '{"stream_errors"};
-      "fifo_full": test_fifo_full();
+      // The bench already has its twelve runs, so the busy trials follow the full FIFO in its run.
+      "fifo_full": begin
+        test_fifo_full();
+        test_busy_hold();
+      end
       "ahb": test_ahb();
       "bist": test_bist();
       "resets": test_resets();
