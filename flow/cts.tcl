@@ -145,6 +145,54 @@ foreach clock {core_clk fe_clk hclk} {
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 1000
 
+# CLOCK FANOUT
+# For a small tree the builder can join the root straight to its leaves: the root of fe_clk's 75 register sinks drove
+# 16 leaf buffers (rec-9, rec-10), against Liberty's limit of 8. The loads of such a buffer are sorted along the longer
+# side of their spread and split into parts of at most 8, each under a new buffer at its centre.
+set fanout_limit 8
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= $fanout_limit} {
+    continue
+  }
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+  }} $axis] $loads]
+  set parts [expr {([llength $sorted] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $sorted] + $parts - 1) / $parts}]
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    set part [lrange $sorted $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $part {
+      lassign [$iterm getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {double($sum_x) / [llength $part] / $micron}] \
+      [expr {double($sum_y) / [llength $part] / $micron}]]
+    set part_pins [lmap iterm $part {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $part_pins \
+      -location $location -buffer_name clock_split_ -net_name clock_split_net_
+    [[lindex $part 0] getNet] setSigType CLOCK
+    incr split
+  }
+  puts "clock fanout: [$net getName] had [llength $loads] loads, now $parts parts"
+}
+puts "clock fanout: $split buffers"
+
 # TRUNK RULE
 # The trunk of the core_clk register tree, from the input buffer down to the fourth level of branch buffers, runs at
 # twice the width and spacing on Metal2 to Metal5 and at twice the spacing on TopMetal1, so that its long wires
