@@ -240,10 +240,10 @@ proc location_groups {items size} {
 
 # A net takes a name of its own, apart from its buffer's: a SPEF reader takes NAME:NODE for a pin of an instance
 # NAME where one exists, so a net named like an instance loses its parasitics (STA-1652).
-proc enable_tree {items name top} {
+proc enable_tree {items name top masters} {
   set level 0
   while {[llength $items] > $top} {
-    set master [[ord::get_db] findMaster [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 2)}]]]
+    set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
     set next {}
     set index 0
     foreach group [location_groups $items 8] {
@@ -323,8 +323,25 @@ foreach iterm $sinks {
   }
 }
 puts "scan enable: [llength $core_pins] core_clk pins, [llength $edge_pins] fe_clk and hclk pins"
-foreach top [concat [enable_tree $core_pins scan_enable_core 4] [enable_tree $edge_pins scan_enable_edge 4]] {
+foreach top [enable_tree $core_pins scan_enable_core 4 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}] {
   $top connect $enable_net
+}
+
+# The edge tree's budget is about 1.5 ns from the port (rec-10-eco1 missed it by 0.054 ns on the report FIFO), so
+# its buffers are one size up and its top hangs from a root of its own beside the port buffer, off the core tree's
+# long net.
+set edge_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] scan_enable_edge_root]
+set enable_driver [$enable_net getFirstOutput]
+if {$enable_driver eq "NULL"} {
+  error "scan enable: no port buffer drives scan_en"
+}
+$edge_root setLocation {*}[[$enable_driver getInst] getLocation]
+$edge_root setPlacementStatus PLACED
+set edge_net [odb::dbNet_create $block scan_enable_edge_root_net]
+[$edge_root findITerm A] connect $enable_net
+[$edge_root findITerm X] connect $edge_net
+foreach top [enable_tree $edge_pins scan_enable_edge 4 {sg13g2_buf_8 sg13g2_buf_16}] {
+  $top connect $edge_net
 }
 foreach inst $old_buffers {
   set net [[$inst findITerm X] getNet]
