@@ -42,6 +42,7 @@ module echo_extractor (
   logic [3:0]  site;
   logic [3:0]  site_next;
   logic [3:0]  site_bank;                  // one-hot residual bank of the site
+  logic [3:0]  word_select;                // site_bank held in a register of its own for the read mux
   logic [2:0]  echoes;
   logic [2:0]  echoes_next;
   logic [2:0]  iteration_limit;
@@ -249,7 +250,14 @@ module echo_extractor (
   end
 
   assign bist_read_data = read_data;
-  assign site_word = read_data[site[3:2]];
+  // The read mux takes its one-hot select from a register of its own, so that the site counter's decode and
+  // fan-out stay off the path into the squares.
+  always_comb begin
+    site_word = '0;
+    for (int k = 0; k < 4; k++) begin
+      site_word = site_word | (read_data[k] & {32{word_select[k]}});
+    end
+  end
 
   // SITE SEQUENCE
   assign last_scan_read = state == SCAN && address_bin == 7'd127;
@@ -376,6 +384,7 @@ module echo_extractor (
     if (!rst_n) begin
       state <= IDLE;
       site <= '0;
+      word_select <= 4'b0001;
       echoes <= '0;
       iteration_limit <= '0;
       threshold_level <= '0;
@@ -388,6 +397,7 @@ module echo_extractor (
     end else begin
       state <= state_next;
       site <= site_next;
+      word_select <= 4'b0001 << site_next[3:2];
       echoes <= echoes_next;
       iteration_limit <= iteration_limit_next;
       threshold_level <= threshold_level_next;
@@ -406,6 +416,9 @@ module echo_extractor (
      bank_read_next, bank_write_next, address_bin_next, echo_valid_next, site_done_next} ==
     {state, site, echoes, iteration_limit, threshold_level, bank_enable,
      bank_read, bank_write, address_bin, echo_valid, site_done});
+
+  // read mux select follows the site
+  assert property (@(posedge clk) disable iff (!rst_n) word_select == site_bank);
 
   assign echo_site = site;
   assign echo_index = echoes[1:0];
