@@ -218,6 +218,7 @@ proc join_channel {} {
   set boxes [$region getBoundaries]
   set reach [expr {10 * [$block getDbUnitsPerMicron]}]
   set joined 0
+  set moved 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
       continue
@@ -228,13 +229,22 @@ proc join_channel {} {
     foreach boundary $boxes {
       if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] - $reach &&
           $y < [$boundary yMax] + $reach} {
+        # The legalizer cannot place a group cell that stands across the fence's edge where no row lies beyond it
+        # (DPL-0017 on a placement buffer at the channel's top edge, rec-11), so the cell moves inside first.
+        set master [$inst getMaster]
+        set inside_x [expr {min(max([$box xMin], [$boundary xMin]), [$boundary xMax] - [$master getWidth])}]
+        set inside_y [expr {min(max([$box yMin], [$boundary yMin]), [$boundary yMax] - [$master getHeight])}]
+        if {$inside_x != [$box xMin] || $inside_y != [$box yMin]} {
+          $inst setLocation $inside_x $inside_y
+          incr moved
+        }
         $group addInst $inst
         incr joined
         break
       }
     }
   }
-  puts "accumulator channel: $joined cells joined, [llength [$group getInsts]] in the group"
+  puts "accumulator channel: $joined cells joined ($moved moved inside), [llength [$group getInsts]] in the group"
 }
 
 # NWELL KEEP-OUT
