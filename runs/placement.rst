@@ -186,3 +186,38 @@ worst enables are the derotator's rotation gate and its two product-sum gates (7
 required), then the accumulator's update gate (+0.75 ns) and the lanes' phase gates (+0.77 ns). The lead of 1.0 ns
 was read off the trees of tree-2, where most gates lead their registers by 0.6 ns and the product-sum gates by up to
 1.4 ns, so those three enables are the ones to watch once the tree is built.
+
+fence-1 to fence-3: a fence for the residual channel
+----------------------------------------------------
+
+rec-9's and rec-10's worst setup path runs from the echo extractor's site counter through the residual banks' read
+mux into the squares, and its cells sit alternately in the channel between the residual banks and in the rows above
+the upper banks (routing.rst, rec-9). These trials fenced the residual datapath into that channel as the accumulator's
+is fenced. They ran in a trial clone of main at 6dd22c8 with the fence's sections uncommitted, up to the stage named,
+with the clock fanout split and scan_en's edge tree of commits 78a8c72 and a7fef7d.
+
+The residual datapath is found backwards from its end registers (squared_word, the squares, the cross products and
+candidate_power, 150 bits) and from the banks' data, address and enable pins: 2,939 cells, 44,317 um2 after scan.
+
+- fence-1 set the residual region before global placement, as the accumulator's is set. Global placement diverged
+  (GPL-0305): the placer counts every placement blockage of the block (about 186,000 um2) against each region's free
+  area, which left the residual region a negative free area.
+- fence-2 set the fence after global placement and moved the datapath's cells to the nearest point inside it. The
+  timing-driven passes had buffered the datapath's nets where its cells stood before, up to 370 um outside, so the
+  site select ran out of the channel and back twice: -8.77 ns at cross_q[15] after detailed placement, and -13.97 ns
+  in the repair stage, where the run was stopped.
+- fence-3 also took out the placement buffers on the fenced nets (2,477) and let the repair buffer them again. After
+  detailed placement the worst path read -7.01 ns, through unsized chains of buf_1 on the select and the squarer's
+  30 gates. The repair stage went from -18.96 to -1.42 ns (rec-10's from -15.06 to -0.676) and then stopped in
+  legalization with DPL-0017 on rebuffer35825, a repair buffer in the residual group, which then held 4,794 cells.
+  Where that buffer stood was not read; a group cell standing far outside the channel is the likely cause, not a
+  proven one.
+- fence-b repeated fence-3 with the site mux's select in a register of its own (commit 3c9bf23), with group cells
+  more than 10 um outside a channel's fence taken out of its group and joining cells moved inside the fence
+  (commit 0274b5e). Its global placement moved 2,633 datapath cells into the fence and 2,430 other cells out, and
+  took out 2,270 placement buffers. After detailed placement its five worst core_clk endpoints were the extractor's
+  squares and cross products, -2.18 to -2.40 ns (square_low_i[15]).
+
+rec-11's placement of the same netlist without the residual fence (routing.rst) read -0.83 ns after detailed placement,
+at the accumulator's write_data, with no extractor endpoint among those that miss. fence-b was stopped at its tree
+stage, and the residual fence was not kept in the flow.
