@@ -1102,3 +1102,24 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - bench.rst
+   * - fence-1 to fence-3, fence-b
+     - trials of a fence over the residual channel, to detailed placement or the repair stage: fence-1 diverged in
+       global placement, fence-2 and fence-3 missed by up to 13.97 ns before repair, fence-3 stopped in legalization
+       (DPL-0017), and fence-b read -2.40 ns at the squares after detailed placement; the fence was not kept
+     - -2.40 (fence-b, detailed placement)
+     -
+     -
+     - not routed
+     - not routed
+     -
+     - placement.rst
+   * - function-2
+     - sign-off's lock, design, bench, coverage and mutant checks on 3c9bf23 (the site mux select register): bench
+       17 of 17, lines 100%, branches 99.5%, mutants 27 of 30 and 19 of 20 with gate-1's four survivors
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
