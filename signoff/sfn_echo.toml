@@ -53,6 +53,12 @@ modes = ["func"]
 reason = "a domain's reset flag, asserted at once with its reset and released on its own clock, resets the other domain's two-stage flag synchroniser"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fe_rst_n", "u_ahb.fabric_in_reset", "u_handshake.core_in_reset", "u_pilot_fifo.write_flag"]
+modes = ["shift"]
+reason = "in shift test_mode bypasses the reset synchronisers and scan_en is left free, so the raw resets and the domains' reset flags reach the flops' functional inputs and the clock gates' enables; the tester holds every reset inactive through the shift, as the scan bench does (integration notes, Resets), so none of them changes during it"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.request_toggle", "u_handshake.acknowledge_toggle", "u_pilot_fifo.read_gray", "u_pilot_fifo.write_gray", "u_registers.overflow_flag", "u_report_fifo.read_gray", "u_report_fifo.record_count[4]", "u_report_fifo.record_gray"]
 reason = "request and acknowledge toggles, Gray FIFO pointers (record_count[4] is merged by synthesis with the top bit of the Gray record count) and the sticky overflow flag, each into a sync_bit"
