@@ -1123,3 +1123,55 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - mutants.rst
+   * - rec-11
+     - clean make signoff of main at 0274b5e (the repairs, STATUS.busy, the site mux select register, the clock
+       fanout split and scan_en's edge root): global route -0.089 ns, detailed route and both ECO rounds with 0
+       routing violations at sign-off, 0 nets over the antenna ratio; the second round left three trunk nets with
+       Recheck markers after it took them off their rule
+     - -0.089 at global route
+     -
+     - +0.025 at global route (fast)
+     - 0
+     - 0 at sign-off
+     - 1,792,125 of cells
+     - routing.rst
+   * - signoff-13
+     - sign-off in rec-11's make: SIGNOFF FAIL, 26 groups pass; setup -1.275 ns on 15 endpoints behind a row of 25
+       rebuffer cells, 5 hold misses on memory test inputs (-0.028 ns fast), one pin at 303 fF, 13,022 unlisted
+       crossings in shift, and the rebuilt check against release 1.0's views; 56.3 mW
+     - -1.275
+     - -5.4
+     - -0.028 (fast)
+     - 0
+     - 0 markers
+     -
+     - routing.rst
+   * - own-13
+     - the project's own checks on rec-11: all pass and every bad variant fails, except the clock report, whose macro
+       clock leads are above the band at 7 banks (slow) and 8 (fast)
+     -
+     -
+     -
+     -
+     -
+     -
+     - routing.rst
+   * - crossings-1
+     - sign-off's crossings group alone on rec-11's database with 4557d53's configuration: 12 of 12 pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - routing.rst
+   * - ports-1
+     - hresetn and scan_en on sign-off's final database and parasitics, OpenSTA one corner a session: hresetn removal
+       +0.062 ns (fast), recovery +7.985 ns (slow); scan_en in shift setup +0.065 ns (slow), hold +0.190 ns (fast)
+     -
+     -
+     -
+     -
+     -
+     -
+     - routing.rst
