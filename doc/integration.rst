@@ -11,6 +11,12 @@ and +0.042 ns of hold at the fast corner, and every port path meets its budget a
 d3fd5ed) changes only the flow. Its run of record rec-7 rebuilt the same layout and views, and its sign-off run
 signoff-12 gave the same figures, so the notes hold for 1.0.1 as they stand.
 
+Main has since changed the RTL and the constraints (README, faults of the released commits), and its hand-off views
+in views/ come from rec-11, one ``make signoff`` of main at 0274b5e, whose sign-off (signoff-13) ends SIGNOFF FAIL on
+setup, hold and one capacitance pin (README). No release carries those views yet. The sections Clocks (insertion and
+skew), Resets, Port budgets (hresetn and scan_en), Timing exceptions and Hand-off views give main's constraints with
+rec-11's figures; every other figure is release 1.0's, as its table or sentence names it.
+
 Outline and pins
 ----------------
 
@@ -178,64 +184,72 @@ Hold uncertainty is 0.05 ns on every clock, and the shift mode uses 40 ns and 1.
 
 Port budgets count from the mean clock arrival over all registers of the clock. That mean is the insertion delay
 that the chip's balancing must match, and the check holds every port register near it. Arrivals include the SDC's
-sg13g2_buf_2 model that drives each clock pin (0.17 to 0.19 ns at the slow corner on core_clk). The port-register
-range was read from signoff-11's arrival list for the port registers that its clock check names.
+sg13g2_buf_2 model that drives each clock pin. The figures below are rec-11's, from the project's clock report on
+sign-off's parasitics (own-13); the shift mode has the same tree.
 
-.. list-table:: Insertion delay and skew at the port registers, signoff-11, function (the shift mode has the same tree)
+.. list-table:: Insertion delay and skew, rec-11 (own-13), function
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean arrival, all registers (ns)
+     - Registers
+     - Arrival min / mean / max (ns)
+     - Skew, all registers (ns)
      - Port registers
-     - Port registers min / max (ns)
-     - Farthest from the mean (ns)
-     - Sign-off bound (ns)
+     - Skew at the port registers (ns)
+     - Farthest port register from the mean (ns)
    * - core_clk
      - slow
-     - 2.207
-     - 218
-     - 2.135 / 2.469
-     - 0.262
-     - 0.5
+     - 11,415
+     - 2.303 / 2.553 / 2.739
+     - 0.436
+     - 221
+     - 0.315
+     - 0.214
    * - core_clk
      - fast
-     - 0.966
-     - 218
-     - 0.930 / 1.092
-     - 0.126
-     - 0.5
+     - 11,415
+     - 1.021 / 1.125 / 1.236
+     - 0.215
+     - 221
+     - 0.135
+     - 0.089
    * - fe_clk
      - slow
-     - 1.068
-     - 584
-     - 1.034 / 1.200
-     - 0.131
-     - 0.977
+     - 603
+     - 1.204 / 1.256 / 1.580
+     - 0.376
+     - 586
+     - 0.376
+     - 0.324
    * - fe_clk
      - fast
-     - 0.467
-     - 584
-     - 0.444 / 0.561
-     - 0.093
-     - 0.977
+     - 603
+     - 0.549 / 0.570 / 0.723
+     - 0.174
+     - 586
+     - 0.174
+     - 0.153
    * - hclk
      - slow
-     - 0.708
-     - 96
-     - 0.697 / 0.727
-     - 0.019
-     - 0.6
+     - 132
+     - 0.786 / 0.799 / 0.817
+     - 0.030
+     - 132
+     - 0.030
+     - 0.017
    * - hclk
      - fast
-     - 0.314
-     - 96
-     - 0.304 / 0.324
-     - 0.010
-     - 0.6
+     - 132
+     - 0.350 / 0.356 / 0.362
+     - 0.012
+     - 132
+     - 0.012
+     - 0.006
 
-Over all its 11,065 registers core_clk spans 2.016 to 2.729 ns at the slow corner (0.713 ns skew) and 0.882 to
-1.220 ns at the fast corner (0.337 ns).
+Sign-off bounds the port registers' distance from the mean by 3% of the period or 0.5 ns, whichever is larger, since
+the block holds macros: 0.5 ns on core_clk, 0.977 ns on fe_clk and 0.6 ns on hclk. Its clocks group passes on
+rec-11 (signoff-13).
 
 Resets
 ------
@@ -243,35 +257,39 @@ Resets
 Each reset is active low and may be asserted at any time. The minimum lengths cover eight cycles of the slowest clock
 that each reset reaches (specification, Resets).
 
-.. list-table:: Resets
+.. list-table:: Resets, rec-11 (ports-1, slow corner)
    :header-rows: 1
 
    * - Reset
      - Minimum length
      - Release
-     - Pin drives
-     - Pin to flop with recovery, slow (signoff-11)
+     - Timed in the block
+     - Pin to flop, slow
    * - core_rst_n
      - 260.4 ns
      - any time, through reset_sync
-     - one sg13g2_buf_8
-     - 0.36 ns to the synchroniser, and 4.61 ns to the 10,889 core flops in test mode
+     - bounded by 8.68 ns, no removal or hold check
+     - 0.18 ns to the synchroniser in function; up to 7.31 ns over 12,384 flop and gate pins in shift (+1.08 ns)
    * - fe_rst_n
      - 260.4 ns
      - any time, through reset_sync
-     - one sg13g2_buf_8
-     - 0.39 ns to the synchroniser, and 2.21 ns to the 603 fe_clk flops in test mode
+     - bounded by 8.68 ns, no removal or hold check
+     - 0.19 ns to the synchroniser in function; up to 2.82 ns over 656 flop and gate pins in shift (+5.44 ns)
    * - hresetn
      - 160 ns
      - synchronous to hclk, by the AHB system
-     - three sg13g2_buf_8
-     - 1.30 ns to the 132 hclk flops
+     - as an AHB input on hclk: 10 ns at most and 0 ns at least outside, recovery and removal at every corner
+     - recovery slack +7.985 ns (slow), +8.816 ns (fast); removal slack +0.239 ns (slow), +0.062 ns (fast), at its
+       132 bus-facing flops
 
-The block bounds the path from each reset pin by 8.68 ns and checks no removal or hold on it, so the pin-to-flop figures
-above are 8.68 ns less the reported slack. hresetn reaches its bus-facing flops directly, and the slave takes an
-access in the first hclk cycle after the release. The chip must therefore time the release of hresetn against hclk at
-its own level, recovery and removal both, knowing that those flops see hclk 0.697 to 0.727 ns after the pin at the
-slow corner and 0.304 to 0.324 ns at the fast corner.
+core_rst_n and fe_rst_n assert at any time and release through their synchronisers, so the block bounds the paths
+from their pins by 8.68 ns with clock latency ignored and checks no removal or hold on them; the slack in brackets is
+against that bound. hresetn reaches its 132 bus-facing flops directly, and the slave takes an access in the first hclk
+cycle after the release, so it is timed as the AHB inputs are, from the mean hclk arrival at the registers, with
+recovery and removal checked in the functional mode at both corners. The hand-off timing models carry both of its
+arcs to hclk, as setup and hold against the hclk pin: 0.504 and 0.399 ns at the slow corner, 0.179 and 0.195 ns at
+the fast corner (rec-11's views). The chip's timing then checks hresetn's release against hclk with its own delay to
+the pin, within the AHB budget.
 
 With test_mode = 1 the synchronisers pass the raw resets, so every reset reaches its flops directly. The resets must
 stay high through scan shift, as the scan bench holds them.
@@ -331,9 +349,17 @@ are the worst paths that start or end at the interface's ports in signoff-11's f
      - see Scan
 
 The AHB inputs reach registers that act on an access in its own cycle, since the slave answers with no wait state
-(worst ahb_haddr[3] to read_gray[4], the report FIFO's read pointer). test_mode and scan_en are fixed by case
-analysis in each mode, so the switch between capture and shift is not timed by the block. The resets have no budget
-and are covered above.
+(worst ahb_haddr[3] to read_gray[4], the report FIFO's read pointer). hresetn has the AHB inputs' budget (Resets), and
+core_rst_n and fe_rst_n have none.
+
+In function test_mode and scan_en are held at 0. In shift only test_mode is held, at 1, and scan_en has 4.3 ns at
+most and 0 ns at least outside the block on each of the three clocks: one tester pin switches every chain, so it takes
+the tightest scan port budget, the core domain's. Both of its edges are thus timed into every scan enable and clock
+gate test pin at both corners, and its paths into another clock's domain take the crossings' 8.68 ns bound. On rec-11
+its worst setup slack in shift is +0.065 ns at the slow corner (+2.454 ns fast) and its worst hold slack +0.190 ns at
+the fast corner (+0.616 ns slow), over 13,319 endpoints (ports-1). The hand-off timing models carry its setup and hold
+arcs to all three clocks. With scan_en free, the shift mode also times the capture cycles' functional paths, at its
+40 ns period; there is no at-speed capture mode.
 
 Memory test
 -----------
@@ -406,111 +432,83 @@ by the own checks of its ``make signoff`` (own-11), passed all eight chains with
 Timing exceptions
 -----------------
 
-The block's constraints hold 14 exceptions, and signoff-11 finds a written reason for each and a path for each in
-some mode. Ten are the bounds below, which are the same in both modes. The other four are the case analyses that set
-the mode (test_mode and scan_en at 0 in function, at 1 in shift).
+The block's constraints hold 15 exceptions, and signoff-13 finds a written reason for each and a path for each in
+some mode (exceptions and constrained groups pass). Twelve are bounds, the same in both modes: the four crossing
+bounds with their hold false paths (8), scan_en's bound between fe_clk and hclk with its hold false path (2, written
+once for both directions), and the reset bound with its hold false path (2). The other three are the case analyses
+that set the mode: test_mode and scan_en at 0 in function, test_mode at 1 in shift.
 
 Each crossing between clocks is bounded by one core period with clock latency ignored, and its hold check is removed.
 The clocks are asynchronous, so hold has no meaning across them, while the bound keeps the skew between bits of a Gray
 pointer, or between held data and the toggle that qualifies it, below one core period. Every crossing goes into a
 two-stage flag synchroniser or a four-stage toggle or pointer synchroniser, or is data held stable while its qualifier
-crosses (signoff-11 crossings check, 4,066 crossings of listed schemes, checked for structure). The reset bound covers
-the asynchronous assertion and keeps the release inside one period, and the resets have no hold relation to any clock.
+crosses (crossings-1, sign-off's crossings group on rec-11 with the configuration of 4557d53, 12 of 12). In shift the
+raw resets and the domains' reset flags are listed as held by the tester, which sign-off takes on that reason without
+checking it. scan_en is timed on each clock, so its paths into another clock's domain fall under the crossing bounds,
+and its paths between fe_clk and hclk, which share no other crossing, under a bound of their own. The reset bound
+covers the asynchronous assertion of core_rst_n and fe_rst_n and keeps their release inside one period; they have no
+hold relation to any clock. hresetn is under no exception.
 
-.. list-table:: Exceptions and the endpoints they cover, signoff-11 (slow corner)
+.. list-table:: Exceptions and the endpoints they cover, signoff-13 (slow corner; each bound and its hold false path
+   cover the same endpoints)
    :header-rows: 1
 
    * - Exception
      - From, to
-     - Endpoints
      - Function
      - Shift
    * - set_max_delay 8.68 ns, and set_false_path -hold
      - fe_clk to core_clk
-     - pilot FIFO write pointer and write flag synchronisers (6), FIFO words and tag into ingest_back (33)
      - 39 + 39
-     - 39 + 39
+     - 12,571 + 12,571
    * - the same
      - core_clk to fe_clk
-     - pilot FIFO read pointer and core reset flag synchronisers
      - 6 + 6
-     - 6 + 6
+     - 661 + 661
    * - the same
      - hclk to core_clk
-     - configuration, PSF and seed register words (953), tracker estimates and state (276), clock-gate enables of those
-       registers and of the tracker (74), response data (32), request toggle, fabric reset flag and report FIFO read
-       pointer synchronisers (8), control and status bits (7)
-     - 1,350 + 1,350
-     - 1,350 + 1,350
+     - 1,482 + 1,482
+     - 14,014 + 14,014
    * - the same
      - core_clk to hclk
-     - ahb_hrdata from the report FIFO words and the response data (32), acknowledge, record count, overflow and core
-       reset synchronisers (9)
      - 41 + 41
-     - 41 + 41
+     - 173 + 173
+   * - the same, through scan_en
+     - fe_clk to hclk, hclk to fe_clk
+     - 0 + 0, 0 + 0
+     - 132 + 132, 655 + 655
    * - the same
-     - core_rst_n, fe_rst_n, hresetn
-     - see below
-     - 138 + 138
-     - 11,667 + 11,667
+     - core_rst_n, fe_rst_n
+     - 6 + 6
+     - 13,040 + 13,040
    * - set_case_analysis
      - test_mode, scan_en
-     - none counted
      - 2 commands
-     - 2 commands
+     - 1 command
    * - total
      -
-     -
      - 3,148
-     - 26,206
+     - 82,492
 
-In function the reset bound covers 138 endpoints. core_rst_n and fe_rst_n each reach the two stages of their
-synchroniser and the input of its test bypass multiplexer, which case analysis blocks (3 + 3), and hresetn reaches
-its 132 bus-facing flops. In shift the synchronisers are bypassed, so the bound covers 11,667 endpoints, namely
-10,932 for core_rst_n (10,889 flops, 42 clock-gate enables of the register bank and one antenna diode input), 603
-for fe_rst_n and 132 for hresetn. We counted these per pin with OpenSTA on signoff-11's copy of the rec-6 database
-with each mode's SDC. The totals agree with signoff-11's own per-exception counts.
+In function the crossing bounds cover the same endpoints as in release 1.0 but for hclk to core_clk, and the reset
+bound covers the two stages of each reset's synchroniser and the input of its test bypass multiplexer (3 + 3). In
+shift scan_en's paths from each clock into the other domains' flops and gate test pins fall under the crossing bounds,
+and the reset bound covers every flop and gate that the bypassed resets reach. The counts are sign-off's own, read
+from its audit of each mode at the slow corner.
 
-The 29,354 excepted endpoints that signoff-11 reports are 3,148 + 26,206, which counts each endpoint once for each
-exception that covers it and once in each mode. Every bound is a pair of commands over the same endpoints, so each
-endpoint is counted twice per mode. The 74,037 timed endpoints are likewise a sum over the modes (37,019 in
-function, 37,018 in shift). The ratio of the two figures (40%) is therefore not a share of endpoints.
-
-.. list-table:: Distinct endpoints under an exception, signoff-11
-   :header-rows: 1
-
-   * - Mode
-     - Excepted
-     - Timed
-     - Share
-   * - function
-     - 1,574
-     - 37,019
-     - 4.3%
-   * - shift
-     - 13,061
-     - 37,018
-     - 35.3%
-   * - both
-     - 14,635
-     - 74,037
-     - 19.8%
-
-In shift the 42 clock-gate enables of the register bank fall under both the hclk-to-core_clk bound and the reset
-bound, and they are counted once here. In function only the crossings and the reset synchronisers' first stages are
-excepted, which is what the design intends. The shift figure is dominated by the test-mode reset paths, which are
-static while the chains shift. Three counted endpoints are not register pins: the two bypass multiplexer inputs in
-function and the antenna diode input in shift. They explain why the two modes differ by one timed endpoint, and they
-do not change the reasoning.
+The 85,640 excepted endpoints that signoff-13 reports are 3,148 + 82,492, which counts each endpoint once for each
+exception that covers it and once in each mode. The 91,602 timed endpoints are likewise a sum over the modes. The
+ratio of the two figures is therefore not a share of endpoints. The endpoints under an exception were not counted
+once each for rec-11.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the LEF abstract, the Liberty timing model, the SPEF and the input slews for the slow and
-fast corners, the netlist, the SDC of each mode, a copy of the routed database and the GDS. The abstract and the two
-timing models in views/ are the released ones. rec-6's ``make handoff`` rebuilt them, and signoff-11's rebuilt check
-found no entry that differs in either model and an equal abstract. They were read back into a small top in OpenROAD
-and OpenSTA, and the model's port arcs and clock latencies agree with the block's own timing to 3 ps at both corners
-(readback-3). The model carries none of the block's 5% derates, and
-pilot_ready's early clock to output reads later in the model than in the block, so a chip hold check on that output
-is optimistic by up to 0.684 ns at the slow corner.
+fast corners, the netlist, the SDC of each mode, a copy of the routed database and the GDS, each timing model in a
+session with its corner alone loaded. The abstract and the two timing models in views/ are rec-11's, written by its
+``make handoff``; release 1.0.1's are at d3fd5ed. Release 1.0's views were read back into a small top in OpenROAD
+and OpenSTA, where the model's port arcs and clock latencies agreed with the block's own timing to 3 ps at both
+corners (readback-3); rec-11's have not been read back. The models carry none of the block's 5% derates, and in
+release 1.0's views pilot_ready's early clock to output read later in the model than in the block, so a chip hold
+check on that output was optimistic by up to 0.684 ns at the slow corner; that figure was not measured on rec-11.

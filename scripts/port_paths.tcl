@@ -4,6 +4,9 @@
 #   SIGNOFF_OUT=build/signoff/sfn_echo CORNER=fast_1p32V_m40C MODE=func PORTS=hresetn \
 #     openroad -no_init -exit scripts/port_paths.tcl
 #
+# SIDES (default "max min") names the checks: a port whose hold check the SDC removes, such as an asynchronous reset,
+# takes SIDES=max. A side with no path is an error.
+#
 # One corner a session, as sign-off times them.
 foreach name {SIGNOFF_OUT CORNER MODE PORTS} {
   if {![info exists ::env($name)]} {
@@ -30,7 +33,7 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 source [file dirname [info script]]/../constraints/$mode.sdc
 foreach port $::env(PORTS) {
-  foreach side {max min} {
+  foreach side [expr {[info exists ::env(SIDES)] ? $::env(SIDES) : {max min}}] {
     set paths [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1000000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint]
     if {![llength $paths]} {
@@ -38,7 +41,13 @@ foreach port $::env(PORTS) {
     }
     set slacks [lmap path $paths {get_property $path slack}]
     set arrivals [lmap path $paths {get_property [lindex [get_property $path points] end] arrival}]
-    set clocks [lsort -unique [lmap path $paths {get_property [get_property $path endpoint_clock] name}]]
+    set clocks [lsort -unique [lmap path $paths {
+      # A path under a bound from an unclocked port has no capture clock.
+      if {[catch {get_property [get_property $path endpoint_clock] name} clock]} {
+        set clock none
+      }
+      set clock
+    }]]
     puts [format "%s %s %s %s: %d path ends, worst slack %.3f ns, arrival %.3f to %.3f ns, clocks %s" $mode $corner \
       $port $side [llength $paths] [tcl::mathfunc::min {*}$slacks] [tcl::mathfunc::min {*}$arrivals] \
       [tcl::mathfunc::max {*}$arrivals] $clocks]
