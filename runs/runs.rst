@@ -1166,8 +1166,9 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      - routing.rst
    * - ports-1
-     - hresetn and scan_en on sign-off's final database and parasitics, OpenSTA one corner a session: hresetn removal
-       +0.062 ns (fast), recovery +7.985 ns (slow); scan_en in shift setup +0.065 ns (slow), hold +0.190 ns (fast)
+     - the resets and scan_en on sign-off's final database and parasitics (scripts/port_paths.tcl, one corner a
+       session): hresetn removal +0.062 ns (fast), recovery +7.985 ns (slow); scan_en in shift setup +0.065 ns (slow),
+       hold +0.190 ns (fast); core_rst_n +1.08 ns and fe_rst_n +5.44 ns against their bound in shift (slow)
      -
      -
      -
