@@ -1136,8 +1136,8 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 1,792,125 of cells
      - routing.rst
    * - signoff-13
-     - sign-off in rec-11's make: SIGNOFF FAIL, 26 groups pass; setup -1.275 ns on 15 endpoints behind a row of 25
-       rebuffer cells, 5 hold misses on memory test inputs (-0.028 ns fast), one pin at 303 fF, 13,022 unlisted
+     - sign-off in rec-11's make: SIGNOFF FAIL, 26 groups pass; setup -1.275 ns on 15 endpoints (the worst behind a
+       row of 25 rebuffer cells, 11 at the accumulator's write_data), 5 hold misses on memory test inputs (-0.028 ns fast), one pin at 303 fF, 13,022 unlisted
        crossings in shift, and the rebuilt check against release 1.0's views; 56.3 mW
      - -1.275
      - -5.4
