@@ -185,7 +185,14 @@ the core domain's pins, from fe_clk's delay, and about 1.5 ns to the fe_clk and 
      - as scanen-3, repaired by the round in the functional clocks
      - -0.054, 24 endpoints, into the report FIFO's read pointer
      - sign-off's extraction
+   * - scanen-5 (rec-11 after its second ECO round, sign-off)
+     - as scanen-3, with the fe_clk and hclk tree one size up on a root of its own beside the port buffer (a7fef7d)
+     - +0.065 at the slow corner, and sign-off's setup check in shift passes at every corner
+     - sign-off's extraction (signoff-13, ports-1)
 
 On rec-10's routed wires scan_en reaches the pilot FIFO's clock gates 7.06 ns into the fe_clk period and the
 tracker's clock gates 9.44 ns into the core period, against 40 ns, and its worst hold in shift is +0.19 ns (fe_clk,
 fast). The ECO times the same crossings, since scan_en's maximum also stands in the flow's sessions.
+
+On rec-11 scan_en's worst hold in shift is +0.190 ns at the fast corner (ports-1), and sign-off's hold misses in
+shift are the memory test inputs', not scan_en's.
