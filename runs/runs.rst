@@ -1176,3 +1176,14 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - routing.rst
+   * - eco3-1
+     - a third ECO round by hand on rec-11 with the rebuffer rows taken out after the setup repair: the extraction
+       reads -1.275 ns and -0.028 ns as sign-off does, the first repair reached -0.320 ns on estimates, and the row
+       removal stopped the round (GRT-0703); the change was not kept
+     - -0.320 repaired (estimates)
+     -
+     -
+     -
+     -
+     -
+     - routing.rst
