@@ -1187,3 +1187,13 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - routing.rst
+   * - adder-1
+     - the 32-bit prefix adder synthesized alone with Yosys and ABC: a longest path of 13 cells with the flow's ABC
+       script, against about 25 gates on rec-11's routed write_data paths
+     -
+     -
+     -
+     -
+     -
+     -
+     - synthesis.rst

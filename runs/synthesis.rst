@@ -63,3 +63,35 @@ Script comparison on the same RTL, judged at placement:
 We kept the area script. The outline follows from these counts at 52% starting utilization:
 (1,182,577 + 1,078,729) / 0.52 gives a core of 2467.68 x 1765.26 um (1.40:1), larger than the plan's first cut of
 2,230 x 1,590 um.
+
+adder-1: the prefix adder synthesized alone
+-------------------------------------------
+
+rec-11's write_data misses are bits 52 to 63, bits 20 to 31 of the q sum, and their paths ripple through about 25
+AOI and OAI gates, although ``prefix_adder`` writes a five-level Kogge-Stone tree. adder-1 synthesized the adder
+alone (32 bits) with Yosys and ABC on the slow Liberty, and read its longest path in cells with ``ltp -noff``::
+
+    read_liberty -lib sg13g2_stdcell_slow_1p08V_125C.lib
+    read_slang rtl/prefix_adder.sv --top prefix_adder
+    synth -flatten -top prefix_adder -noabc
+    abc -liberty sg13g2_stdcell_slow_1p08V_125C.lib -D 8680 [-script SCRIPT]
+
+.. list-table:: adder-1
+   :header-rows: 1
+
+   * - ABC script
+     - Longest path (cells)
+     - Cells
+   * - Yosys's default
+     - 20
+     - 208
+   * - the flow's area script (ABC_AREA = 1, as the flow runs it)
+     - 13
+     - 458
+   * - the flow's speed script
+     - 12
+     - 269
+
+With the flow's script the adder alone keeps a shallow tree, so the chain on the routed path forms in the flat
+synthesis of the adder with its surroundings. In the design the addend is the derotator's 26-bit result, extended
+by sign to 32 bits; whether that extension lets the synthesis fold the upper tree into a chain was not tested.
