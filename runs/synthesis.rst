@@ -69,7 +69,8 @@ adder-1: the prefix adder synthesized alone
 
 rec-11's write_data misses are bits 52 to 63, bits 20 to 31 of the q sum, and their paths ripple through about 25
 AOI and OAI gates, although ``prefix_adder`` writes a five-level Kogge-Stone tree. adder-1 synthesized the adder
-alone (32 bits) with Yosys and ABC on the slow Liberty, and read its longest path in cells with ``ltp -noff``::
+alone (32 bits) with Yosys and ABC on the slow Liberty, with these commands rather than the flow's synthesis script,
+and read its longest path in cells with ``ltp -noff``::
 
     read_liberty -lib sg13g2_stdcell_slow_1p08V_125C.lib
     read_slang rtl/prefix_adder.sv --top prefix_adder
@@ -85,13 +86,13 @@ alone (32 bits) with Yosys and ABC on the slow Liberty, and read its longest pat
    * - Yosys's default
      - 20
      - 208
-   * - the flow's area script (ABC_AREA = 1, as the flow runs it)
+   * - abc_area.script, which the flow picks with ABC_AREA = 1
      - 13
      - 458
-   * - the flow's speed script
+   * - abc_speed.script
      - 12
      - 269
 
-With the flow's script the adder alone keeps a shallow tree, so the chain on the routed path forms in the flat
-synthesis of the adder with its surroundings. In the design the addend is the derotator's 26-bit result, extended
+With the flow's ABC script the adder alone keeps a shallow tree, so the chain on the routed path most likely forms in
+the flat synthesis of the adder with its surroundings; the flow's own synthesis of the adder alone was not run. In the design the addend is the derotator's 26-bit result, extended
 by sign to 32 bits; whether that extension lets the synthesis fold the upper tree into a chain was not tested.
