@@ -9,6 +9,11 @@ set ::clock_tree_built 1
 read_constraints
 # The test controls stay free, so that shift paths get hold repair in the functional clocks.
 unset_case_analysis [get_ports {test_mode scan_en}]
+# The memory-test inputs of the banks are repaired for hold against 0.15 ns of uncertainty at their clock pins
+# instead of 0.05 ns. rec-11's second round repaired them to +0.05 ns with its 0.05 ns margin, and sign-off read
+# -0.028 ns at the fast corner on its reroute (A_BIST_BM of accumulator bank 2, behind the memory-test clock's delay
+# stages). This holds for the repair only; sign-off times these pins with the specification's uncertainty.
+set_clock_uncertainty -hold 0.15 [get_pins -hierarchical */A_BIST_CLK]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 source $::env(SFN_ROOT)/flow/routing.tcl
 
@@ -408,6 +413,102 @@ puts "electrical: $drive_buffers drivers buffered, [dict size [electrical_violat
 # The setup margin covers the longer routes of the changed nets; the placement estimate of the nets that cross a
 # macro can read a third of their extracted capacitance.
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffer_removal
+report_slack "setup repair"
+
+# REBUFFER ROWS
+# The setup repair strings rebuffer cells in rows of sg13g2_buf_1 with a few fF on each stage. rec-11's second round
+# left one of 25 on the derotator's quadrature result[2] (3.9 ns at sign-off, -1.275 ns) and its first round one of 9
+# on the accumulator's write_data[52] (1.0 ns, -0.524 ns). As in the repair stage, the cells that stand in such a row
+# are taken out, and the setup repair runs again, this time by sizing, pin swaps and cloning only, so that no new row
+# forms. The cells are taken out through the database: the resizer's buffer removal merges the two nets, and the
+# incremental global route stops on the merge (GRT-0703, eco3-1). Each net that took over a row gets a new name, so
+# that the extraction, which still holds the net's old and shorter wire under the old name, no longer annotates it and
+# the net is estimated from its placement.
+proc is_rebuffer {inst} {
+  return [string match rebuffer* [$inst getName]]
+}
+# The net that feeds a cell's row: the input of the row's first cell.
+proc row_source {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [is_rebuffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+proc rebuffer_rows {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_rebuffer $inst]} {
+      continue
+    }
+    # Rows on scan_en's tree stay: taking one out left 8,075 scan enable pins up to 1.28 ns late on the second repair's
+    # estimates, since that repair may not buffer (eco3-2).
+    if {[string match scan_enable_* [[row_source $inst] getName]]} {
+      continue
+    }
+    set before [[[$inst findITerm A] getNet] getFirstOutput]
+    set in_row [expr {$before ne "NULL" && [is_rebuffer [$before getInst]]}]
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if {[$load isInputSignal] && [is_rebuffer [$load getInst]]} {
+        set in_row 1
+      }
+    }
+    if {$in_row} {
+      lappend chained [$inst getName]
+    }
+  }
+  return $chained
+}
+proc take_out_rows {names} {
+  set block [ord::get_db_block]
+  set merged {}
+  set taken 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    if {[llength [$input_net getBTerms]] || [llength [$output_net getBTerms]]} {
+      continue
+    }
+    foreach load [$output_net getITerms] {
+      if {[$load getInst] ne $inst} {
+        $load disconnect
+        $load connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    lappend merged [$input_net getName]
+    incr taken
+  }
+  set renamed 0
+  foreach name [lsort -unique $merged] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set fresh [odb::dbNet_create $block "eco_row_net_${::round}_$renamed"]
+    $fresh setSigType [$net getSigType]
+    $fresh setDoNotTouch [$net isDoNotTouch]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    incr renamed
+  }
+  puts "rebuffer rows: $taken cells taken out, $renamed nets renamed"
+}
+set chained [rebuffer_rows]
+puts "rebuffer rows: [llength $chained] cells in rows"
+if {[llength $chained]} {
+  take_out_rows $chained
+  read_parasitics
+  report_slack "rows taken out"
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffer_removal -skip_buffering
+  puts "rebuffer rows: [llength [rebuffer_rows]] cells in rows after the second setup repair"
+}
 # The round's hold repair read +0.021 ns at the fast corner and sign-off -0.085 ns after its reroute, on a path whose
 # capture clock runs round a bank (signoff-8), so the margin is 0.05 ns.
 repair_timing -hold -hold_margin 0.05
