@@ -41,7 +41,7 @@ $(SFN_BUILD)/inputs/%.sha: FORCE
 
 $(SFN_BUILD)/inputs/synth.sha $(SFN_BUILD)/inputs/floorplan.sha: $(SFN_BUILD)/memory.mk
 
-INPUTS_synth = $(SFN_RTL) $(SFN_ROOT)/flow/config.mk $(SFN_BUILD)/memory.mk
+INPUTS_synth = $(SFN_RTL) $(SFN_ROOT)/flow/config.mk $(SFN_ROOT)/flow/flatten.tcl $(SFN_BUILD)/memory.mk
 INPUTS_floorplan = $(SDC) $(SFN_BUILD)/memory.tcl $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/floorplan.tcl $(wildcard $(SFN_ROOT)/flow/outline.txt)
 INPUTS_macros = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/macros.tcl $(SFN_ROOT)/flow/pins.tcl
 INPUTS_scan = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/scan.tcl
@@ -68,8 +68,8 @@ $(SFN_BUILD)/1_synth.v: $(SFN_BUILD)/inputs/synth.sha
 	rm -f $(SFN_BUILD)/times.txt
 	$(STAGE_TIME) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(SFN_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 	  SFN_BUILD=$(SFN_BUILD) SFN_RTL="$(SFN_RTL)" NUM_CORES=$(NUM_CORES) clean_synth $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(ORFS_WORK)/reports/ihp-sg13g2/sfn_echo/base/synth_stat.txt $(SFN_BUILD)/1_synth_stat.txt
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	FLATTEN_IN=$(ORFS_RESULTS)/1_2_yosys.v FLATTEN_OUT=$@ FLATTEN_STAT=$(SFN_BUILD)/1_synth_stat.txt \
+	  yosys -q -l $(SFN_BUILD)/1_flatten.log -c $(SFN_ROOT)/flow/flatten.tcl
 
 # FLOORPLAN
 $(SFN_BUILD)/2_1_floorplan.odb: $(SFN_BUILD)/1_synth.v $(SFN_BUILD)/inputs/floorplan.sha
