@@ -435,15 +435,40 @@ proc row_source {inst} {
   }
   return $net
 }
+# The nets of scan_en's buffer tree, from the port through every buffer.
+proc scan_enable_nets {} {
+  set nets [dict create]
+  set queue [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $nets
+}
 proc rebuffer_rows {} {
   set chained {}
+  set scan_nets [scan_enable_nets]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_rebuffer $inst]} {
       continue
     }
-    # Rows on scan_en's tree stay: taking one out left 8,075 scan enable pins up to 1.28 ns late on the second repair's
-    # estimates, since that repair may not buffer (eco3-2).
-    if {[string match scan_enable_* [[row_source $inst] getName]]} {
+    # Rows in scan_en's tree stay. Taking them out left 8,022 scan enable pins up to 1.05 ns late on the second
+    # repair's estimates, since that repair may not buffer (eco3-2, eco3-3); one such row of rec-11 hangs from a wire
+    # buffer of the repair and feeds 12,532 scan enable pins.
+    if {[dict exists $scan_nets [[row_source $inst] getName]]} {
       continue
     }
     set before [[[$inst findITerm A] getNet] getFirstOutput]

@@ -1197,3 +1197,25 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - synthesis.rst
+   * - rec-12
+     - make signoff of 8f6e3a7 in a clone whose build folder held rec-11's databases to detailed routing (same
+       inputs): stopped in its first ECO round's extraction, since adder-2 showed that the setup misses come from the
+       synthesis, and since eco3-2 showed the round's row removal spoiling scan_en's tree; no result
+     -
+     -
+     -
+     -
+     -
+     -
+     - routing.rst
+   * - adder-2
+     - the flow's synthesis four ways, timed with ideal wires (scripts/ideal_timing.tcl): write_data +0.518 ns on
+       rec-11's netlist, the same with ABC_CLOCK_PERIOD_IN_PS = 6000, -0.647 ns with the speed script, +6.079 ns with
+       the four prefix adders mapped alone and the netlist flattened, which the flow takes from 767c345
+     -
+     -
+     -
+     -
+     -
+     - 3,065,941 with SRAMs
+     - synthesis.rst

@@ -96,3 +96,53 @@ and read its longest path in cells with ``ltp -noff``::
 With the flow's ABC script the adder alone keeps a shallow tree, so the chain on the routed path most likely forms in
 the flat synthesis of the adder with its surroundings; the flow's own synthesis of the adder alone was not run. In the design the addend is the derotator's 26-bit result, extended
 by sign to 32 bits; whether that extension lets the synthesis fold the upper tree into a chain was not tested.
+
+adder-2: the prefix adders mapped as modules of their own
+----------------------------------------------------------
+
+adder-2 ran the flow's synthesis (``make synth``) on rec-11's RTL four ways and read each netlist's timing with ideal
+wires at the slow corner (scripts/ideal_timing.tcl, OpenSTA, core_clk at 8.68 ns, no clock tree). On rec-11's own
+netlist the accumulator's write_data path runs from add_select through the bank mux and then 28 AOI, OAI and NAND
+gates in a row, each followed by an ABC buffer: the adder's carries ripple, although ``prefix_adder`` writes a
+five-level Kogge-Stone tree ("FPGA Fault Tolerant Arithmetic Logic: A Case Study Using Parallel-Prefix Adders",
+section 2). ABC_CLOCK_PERIOD_IN_PS = 6000 gave the same netlist cell for cell, since the flow's area script takes no
+delay target, and the speed script (ABC_AREA = 0) rippled as well. With the four adders named in SYNTH_KEEP_MODULES,
+ABC maps each adder alone and keeps a tree of 11 gates on the write_data path; flow/flatten.tcl then makes the netlist
+one level again.
+
+.. list-table:: adder-2, worst setup slack with ideal wires (ns)
+   :header-rows: 1
+
+   * - Synthesis
+     - write_data
+     - derotator quadrature result
+     - derotator in-phase result
+     - extractor squares
+     - Cell area (um2, with SRAMs)
+   * - rec-11 (abc_area.script, flat)
+     - +0.518 (arrival 7.961)
+     - +1.732
+     - +1.212
+     - +1.314
+     - 3,068,938
+   * - abc_area.script, ABC_CLOCK_PERIOD_IN_PS = 6000
+     - +0.518
+     - +1.732
+     - +1.212
+     - +1.314
+     - 3,068,938
+   * - abc_speed.script (ABC_AREA = 0)
+     - -0.647 (arrival 9.126)
+     - +0.176
+     - +0.128
+     - +1.132
+     - 2,997,091
+   * - abc_area.script, the four adders kept, then flattened (the flow from 767c345)
+     - +6.079 (arrival 2.397)
+     - +5.666
+     - +5.666
+     - +1.485
+     - 3,065,941
+
+The flow takes the last row. rec-11's routed misses were all on the write_data and derotator result paths
+(signoff-13), so this is the change that its layout needed before any repair on the routed wires.
