@@ -79,8 +79,13 @@ reroute_moved
 report_slack "hold repaired"
 
 # ANTENNAS
-# Diodes go in beside the gates of each net over the ratio, with a margin of 30%, and their nets are routed again.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Diodes go in beside the gates of each net over the ratio, with a margin of 30%, and their nets are routed again, in
+# one round; further rounds add jumpers only. The router legalizes its own diodes, and in rec-13 its second round could
+# not place five of them (DPL-0036), on nets of the accumulator's channel, whose group admits a diode only inside
+# it. Nets that jumpers leave over the ratio get their diodes in the detailed routing stage, which places them in the
+# channel's group (flow/routing.tcl).
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+repair_antennas sg13g2_antennanp -iterations 4 -ratio_margin 30 -jumper_only
 check_antennas -report_file $build/5_1_antennas.rpt
 
 estimate_parasitics -global_routing
