@@ -1219,3 +1219,34 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      - 3,065,941 with SRAMs
      - synthesis.rst
+   * - eco3-2
+     - a third ECO round by hand on rec-11 with 8f6e3a7's eco.tcl: 206 row cells taken out through the database, no
+       stop; the second repair then read 8,075 scan enable pins late (-1.281 ns) on estimates; stopped before its route
+     - -1.056 repaired (estimates)
+     -
+     -
+     -
+     -
+     -
+     - routing.rst
+   * - eco3-3
+     - as eco3-2 with scan_enable_* rows kept: still 8,022 scan enable pins late, from a scan_en row under a wire
+       buffer; stopped in its route
+     - -0.870 repaired (estimates)
+     -
+     -
+     -
+     -
+     -
+     - routing.rst
+   * - eco3-4
+     - as eco3-2 with a14eec7's eco.tcl (rows in scan_en's buffer tree kept): routed; extracted before its antenna
+       rounds, the derotator's quadrature results read +0.105 ns and write_data +0.176 ns, the worst -0.190 ns on 4
+       correlator endpoints; stopped in its antenna rounds
+     - -0.190 routed (flow extraction)
+     -
+     - +0.036 (fast)
+     -
+     - not read
+     -
+     - routing.rst
