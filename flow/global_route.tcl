@@ -71,7 +71,10 @@ proc reroute_moved {} {
 repair_design -slew_margin 10 -cap_margin 10
 reroute_moved
 report_slack "design repaired"
-repair_timing -setup -setup_margin 0.10 -repair_tns 100
+# The setup repair here sizes, swaps pins and clones, but inserts no buffers. In rec-13 it strung a row of more than 20
+# sg13g2_buf_1 rebuffer cells into a correlator lane's sum path and read +0.011 ns; legalized and routed again, the
+# stage read -2.657 ns there, about 3 ns of the row. The repair stage before this one has buffered the long wires.
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffering
 reroute_moved
 report_slack "setup repaired"
 repair_timing -hold -hold_margin 0.03
