@@ -1250,3 +1250,15 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - not read
      -
      - routing.rst
+   * - rec-13
+     - main's layout from an empty build folder in three makes (767c345, f723951, 8daf409, runs/routing.rst): the
+       prefix adders mapped alone, one round of GRT diodes, no buffering in the GRT setup repair, rebuffer rows taken
+       out in the ECO rounds; after the first ECO round -0.131 ns setup and -0.147 ns hold (fast) routed (probe); the
+       second round's route left 3 nets in violations after its retries; not finished, no sign-off
+     - -0.253 at global route; -0.131 after the first ECO round
+     -
+     - -0.147 (fast) after the first ECO round
+     - 0
+     - 3 nets in violations in the second round
+     - 2,870,970 at global route (66%)
+     - routing.rst
