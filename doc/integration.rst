@@ -11,11 +11,12 @@ and +0.042 ns of hold at the fast corner, and every port path meets its budget a
 d3fd5ed) changes only the flow. Its run of record rec-7 rebuilt the same layout and views, and its sign-off run
 signoff-12 gave the same figures, so the notes hold for 1.0.1 as they stand.
 
-Main has since changed the RTL and the constraints (README, faults of the released commits), and its hand-off views
-in views/ come from rec-11, one ``make signoff`` of main at 0274b5e, whose sign-off (signoff-13) ends SIGNOFF FAIL on
-setup, hold and one capacitance pin (README). No release carries those views yet. The sections Clocks (insertion and
-skew), Resets, Port budgets (hresetn and scan_en), Timing exceptions and Hand-off views give main's constraints with
-rec-11's figures; every other figure is release 1.0's, as its table or sentence names it.
+Main has since changed the RTL and the constraints (README, faults of the released commits). Its hand-off views in
+views/ come from rec-13, main's layout at 8daf409 (runs/routing.rst), whose sign-off had not run when they were
+committed. The sections Clocks (insertion and skew), Resets, Port budgets (hresetn and scan_en), Timing exceptions
+and Hand-off views give main's constraints with the figures of rec-11, one ``make signoff`` of main at 0274b5e,
+whose sign-off (signoff-13) ended SIGNOFF FAIL on setup, hold and one capacitance pin (README); every other figure
+is release 1.0's, as its table or sentence names it. No release carries main's views yet.
 
 Outline and pins
 ----------------
