@@ -1262,3 +1262,14 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - 3 nets in violations in the second round
      - 2,870,970 at global route (66%)
      - routing.rst
+   * - signoff-14
+     - sign-off of rec-13 at baaf51a (signoff run --record, 12 jobs), not ended when the session closed: 19 groups
+       passed by then, among them rebuilt, electrical, crossings, equiv and antenna; slack failed on setup -0.035 ns
+       (1 endpoint), hold -0.027 ns fast (2 A_BIST_ADDR pins) and shift setup -0.029 ns (3 scan enable pins)
+     - -0.035
+     -
+     - -0.027 (fast)
+     -
+     - not reported
+     -
+     - routing.rst
