@@ -28,7 +28,7 @@ floorplan: $(SFN_BUILD)/2_4_grid.odb
 place: $(SFN_BUILD)/3_3_detail.odb
 cts: $(SFN_BUILD)/4_3_repair.odb
 route: $(SFN_BUILD)/5_2_route.odb
-eco: $(SFN_BUILD)/5_4_eco.odb
+eco: $(SFN_BUILD)/5_5_eco.odb
 final: $(SFN_BUILD)/6_final.gds
 
 # INPUT CONTENT
@@ -56,6 +56,7 @@ INPUTS_global_route = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/global_r
 INPUTS_detail_route = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/routing.tcl $(SFN_ROOT)/flow/detail_route.tcl
 INPUTS_extract = $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/extract.tcl
 INPUTS_eco = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/routing.tcl $(SFN_ROOT)/flow/eco.tcl
+INPUTS_eco_last = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/routing.tcl $(SFN_ROOT)/flow/eco_last.tcl
 INPUTS_final = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/final.tcl
 
 # MEMORY LIST
@@ -113,10 +114,11 @@ $(SFN_BUILD)/5_2_route.odb: $(SFN_BUILD)/5_1_grt.odb $(SFN_BUILD)/inputs/detail_
 	$(STAGE_TIME) openroad -no_init -threads $(ROUTE_CORES) -exit -log $(SFN_BUILD)/5_2_route.log $(SFN_ROOT)/flow/detail_route.tcl
 
 # The last misses on the routed wires are repaired by a scripted ECO, each round on the database before it:
-# extraction in a session of its own, then repair and routing of the changed nets only. The flow runs two rounds.
+# extraction in a session of its own, then repair and routing of the changed nets only. The flow runs three rounds.
 # The first left one setup path (-0.159 ns), one SRAM data input's hold (-0.012 ns at the fast corner), 4 slew and 3
 # capacitance pins at sign-off (rec-4), since it repairs the nets that it changes on their estimates, and its own new
-# macro clock stages among them; the second repairs them on the first round's routed wires.
+# macro clock stages among them; the second repairs them on the first round's routed wires, and the third below what
+# the second leaves.
 $(SFN_BUILD)/5_3_extract_slow.spef $(SFN_BUILD)/5_3_extract_fast.spef &: $(SFN_BUILD)/5_2_route.odb $(SFN_BUILD)/inputs/extract.sha
 	ECO_ROUND=5_3 ECO_FROM=5_2_route $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/5_3_extract.log $(SFN_ROOT)/flow/extract.tcl
 
@@ -131,6 +133,15 @@ $(SFN_BUILD)/5_4_eco.odb: $(SFN_BUILD)/5_3_eco.odb $(SFN_BUILD)/5_4_extract_slow
 	ECO_ROUND=5_4 ECO_FROM=5_3_eco $(STAGE_TIME) openroad -no_init -threads $(ECO_CORES) -exit \
 	  -log $(SFN_BUILD)/5_4_eco.log $(SFN_ROOT)/flow/eco.tcl
 
+# The third round repairs only what the second round's extraction still shows under its margins, scan enable as
+# shift times it among them, and leaves the clock trees and the rows as they are (flow/eco_last.tcl).
+$(SFN_BUILD)/5_5_extract_slow.spef $(SFN_BUILD)/5_5_extract_fast.spef &: $(SFN_BUILD)/5_4_eco.odb $(SFN_BUILD)/inputs/extract.sha
+	ECO_ROUND=5_5 ECO_FROM=5_4_eco $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/5_5_extract.log $(SFN_ROOT)/flow/extract.tcl
+
+$(SFN_BUILD)/5_5_eco.odb: $(SFN_BUILD)/5_4_eco.odb $(SFN_BUILD)/5_5_extract_slow.spef $(SFN_BUILD)/inputs/eco_last.sha
+	ECO_ROUND=5_5 ECO_FROM=5_4_eco $(STAGE_TIME) openroad -no_init -threads $(ECO_CORES) -exit \
+	  -log $(SFN_BUILD)/5_5_eco.log $(SFN_ROOT)/flow/eco_last.tcl
+
 # DATAPATH REPORT
 # Worst path and wire length of the accumulator's read, write and copy legs on one stage's database, by hand, for
 # example make datapath-report REPORT_STAGE=5_1_grt.
@@ -139,9 +150,9 @@ datapath-report:
 	REPORT_STAGE=$(REPORT_STAGE) $(OPENROAD) -log $(SFN_BUILD)/datapath_$(REPORT_STAGE).log $(SFN_ROOT)/flow/datapath_report.tcl
 
 # FINAL VIEWS
-# The final views come from the second ECO round. FINAL_FROM names another routed database (5_3_eco, 5_2_route) for
-# a run whose round did not converge; such a run names it in its record.
-FINAL_FROM = 5_4_eco
+# The final views come from the third ECO round. FINAL_FROM names another routed database (5_4_eco, 5_3_eco,
+# 5_2_route) for a run whose round did not converge; such a run names it in its record.
+FINAL_FROM = 5_5_eco
 export FINAL_FROM
 $(SFN_BUILD)/6_final.odb $(SFN_BUILD)/6_final.def $(SFN_BUILD)/6_final.v &: $(SFN_BUILD)/$(FINAL_FROM).odb $(SFN_BUILD)/inputs/final.sha
 	QT_QPA_PLATFORM=offscreen $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/6_final.log $(SFN_ROOT)/flow/final.tcl

@@ -12,7 +12,8 @@ import odb
 
 CLOCK_PORTS = ("core_clk", "fe_clk", "hclk")
 STAGES = ("2_1_floorplan", "2_2_macros", "2_3_scan", "2_4_grid", "3_1_global", "3_2_stitch", "3_3_detail", "4_1_cts",
-          "4_2_macro_clock", "4_3_repair", "5_1_grt", "5_2_route", "5_3_eco", "5_4_eco")
+          "4_2_macro_clock", "4_3_repair", "5_1_grt", "5_2_route", "5_3_eco", "5_4_eco",
+          "5_5_eco")
 SELDOM = 0.01  # share of cycles with a Q change below which an ungated register counts as seldom loaded
 SUBUNITS = {
     "u_correlator": {"u_lane_even": "u_correlator.u_lane_even", "u_lane_odd": "u_correlator.u_lane_odd",
