@@ -28,7 +28,7 @@ floorplan: $(SFN_BUILD)/2_4_grid.odb
 place: $(SFN_BUILD)/3_3_detail.odb
 cts: $(SFN_BUILD)/4_3_repair.odb
 route: $(SFN_BUILD)/5_2_route.odb
-eco: $(SFN_BUILD)/5_5_eco.odb
+eco: $(SFN_BUILD)/5_6_reconnect.odb
 final: $(SFN_BUILD)/6_final.gds
 
 # INPUT CONTENT
@@ -57,6 +57,7 @@ INPUTS_detail_route = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/routing.
 INPUTS_extract = $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/extract.tcl
 INPUTS_eco = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/routing.tcl $(SFN_ROOT)/flow/eco.tcl
 INPUTS_eco_last = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/routing.tcl $(SFN_ROOT)/flow/eco_last.tcl
+INPUTS_reconnect = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/routing.tcl $(SFN_ROOT)/flow/open_nets.py $(SFN_ROOT)/flow/reconnect.tcl
 INPUTS_final = $(SDC) $(SFN_ROOT)/flow/load.tcl $(SFN_ROOT)/flow/final.tcl
 
 # MEMORY LIST
@@ -142,6 +143,15 @@ $(SFN_BUILD)/5_5_eco.odb: $(SFN_BUILD)/5_4_eco.odb $(SFN_BUILD)/5_5_extract_slow
 	ECO_ROUND=5_5 ECO_FROM=5_4_eco $(STAGE_TIME) openroad -no_init -threads $(ECO_CORES) -exit \
 	  -log $(SFN_BUILD)/5_5_eco.log $(SFN_ROOT)/flow/eco_last.tcl
 
+# Nets that the third round's route left open, found in its extraction, are routed again (flow/reconnect.tcl).
+$(SFN_BUILD)/5_6_extract_slow.spef $(SFN_BUILD)/5_6_extract_fast.spef &: $(SFN_BUILD)/5_5_eco.odb $(SFN_BUILD)/inputs/extract.sha
+	ECO_ROUND=5_6 ECO_FROM=5_5_eco $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/5_6_extract.log $(SFN_ROOT)/flow/extract.tcl
+
+$(SFN_BUILD)/5_6_reconnect.odb: $(SFN_BUILD)/5_5_eco.odb $(SFN_BUILD)/5_6_extract_slow.spef $(SFN_BUILD)/inputs/reconnect.sha
+	python3 $(SFN_ROOT)/flow/open_nets.py $(SFN_BUILD)/5_6_extract.spef $(SFN_BUILD)/5_6_open_nets.txt
+	ECO_ROUND=5_6 ECO_FROM=5_5_eco $(STAGE_TIME) openroad -no_init -threads $(ECO_CORES) -exit \
+	  -log $(SFN_BUILD)/5_6_reconnect.log $(SFN_ROOT)/flow/reconnect.tcl
+
 # DATAPATH REPORT
 # Worst path and wire length of the accumulator's read, write and copy legs on one stage's database, by hand, for
 # example make datapath-report REPORT_STAGE=5_1_grt.
@@ -150,9 +160,10 @@ datapath-report:
 	REPORT_STAGE=$(REPORT_STAGE) $(OPENROAD) -log $(SFN_BUILD)/datapath_$(REPORT_STAGE).log $(SFN_ROOT)/flow/datapath_report.tcl
 
 # FINAL VIEWS
-# The final views come from the third ECO round. FINAL_FROM names another routed database (5_4_eco, 5_3_eco,
-# 5_2_route) for a run whose round did not converge; such a run names it in its record.
-FINAL_FROM = 5_5_eco
+# The final views come from the third ECO round, with its open nets routed again. FINAL_FROM names another routed
+# database (5_5_eco, 5_4_eco, 5_3_eco, 5_2_route) for a run whose round did not converge; such a run names it in
+# its record.
+FINAL_FROM = 5_6_reconnect
 export FINAL_FROM
 $(SFN_BUILD)/6_final.odb $(SFN_BUILD)/6_final.def $(SFN_BUILD)/6_final.v &: $(SFN_BUILD)/$(FINAL_FROM).odb $(SFN_BUILD)/inputs/final.sha
 	QT_QPA_PLATFORM=offscreen $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/6_final.log $(SFN_ROOT)/flow/final.tcl
