@@ -1273,3 +1273,56 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      - not reported
      -
      - routing.rst
+   * - eco5-1 to eco5-8
+     - trials of flow/eco_last.tcl as it then stood, in a folder beside the build: on rec-14's detailed route (eco5-1),
+       first round (eco5-2 to eco5-4) and second round (eco5-5 to eco5-8); each stop and its mending is in the
+       record; eco5-8 brought the second round's three sign-off misses to +0.060 ns setup and +0.050 ns hold on
+       estimates, stopped before its route
+     - +0.060 (estimates, eco5-8)
+     -
+     - +0.050 (fast, the rounds' view, eco5-8)
+     -
+     - not routed
+     -
+     - routing.rst
+   * - rec-14
+     - main's layout from an empty build folder on a new machine: ``make eco`` at cfbfdf7 (repeating rec-13 through
+       the second ECO round), the third ECO round of a025c30, the reconnect stage of e14a98c for the five trunk nets
+       that the round's route left open, and ``make handoff-views``
+     - +0.001092 (signoff-16)
+     -
+     - +0.047795 (fast, signoff-16)
+     - 0
+     - 0 violations; 0 nets over the antenna ratio; 0 open nets
+     - 1,805,300 um2 of cells (signoff-16)
+     - routing.rst
+   * - signoff-15
+     - sign-off of rec-14's third round at b31a0e0: SIGNOFF FAIL, 28 passed; routing, LVS and parasitics failed on
+       five open core_clk trunk nets and 8 minimum-area markers on them
+     - +0.006401
+     -
+     - +0.000894
+     -
+     - 5 opens, 8 minimum-area markers
+     -
+     - signoff.rst
+   * - signoff-16
+     - sign-off of rec-14 with its open nets routed again, at 8153b3b: SIGNOFF PASS, 31 passed, in both modes at the
+       slow, typical and fast corners; workload power 57.1 mW
+     - +0.001092
+     -
+     - +0.047795
+     -
+     - 0
+     - 1,805,300 um2 of cells
+     - signoff.rst
+   * - own-14
+     - the project's own checks on rec-14 beside signoff-16: all pass and their spoiled inputs fail, except the clock
+       report: macro clock lead over its band at 3 banks (slow, up to 1.022 ns) and 8 banks (fast, up to 0.504 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
