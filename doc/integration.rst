@@ -12,11 +12,12 @@ d3fd5ed) changes only the flow. Its run of record rec-7 rebuilt the same layout 
 signoff-12 gave the same figures, so the notes hold for 1.0.1 as they stand.
 
 Main has since changed the RTL and the constraints (README, faults of the released commits). Its hand-off views in
-views/ come from rec-13, main's layout at 8daf409 (runs/routing.rst), whose sign-off had not run when they were
-committed. The sections Clocks (insertion and skew), Resets, Port budgets (hresetn and scan_en), Timing exceptions
-and Hand-off views give main's constraints with the figures of rec-11, one ``make signoff`` of main at 0274b5e,
-whose sign-off (signoff-13) ended SIGNOFF FAIL on setup, hold and one capacitance pin (README); every other figure
-is release 1.0's, as its table or sentence names it. No release carries main's views yet.
+views/ come from rec-14, main's layout at 8153b3b (runs/routing.rst), whose sign-off passes (signoff-16). The
+sections Clocks (insertion and skew), Resets, Port budgets (hresetn and scan_en), Timing exceptions and Hand-off
+views give main's constraints with the figures of rec-11, one ``make signoff`` of main at 0274b5e, whose sign-off
+(signoff-13) ended SIGNOFF FAIL on setup, hold and one capacitance pin (README); they were not measured again on
+rec-14, except where a sentence names rec-14. Every other figure is release 1.0's, as its table or sentence names
+it. No release carries main's views yet.
 
 Outline and pins
 ----------------
@@ -507,9 +508,9 @@ Hand-off views
 
 ``make handoff`` writes the LEF abstract, the Liberty timing model, the SPEF and the input slews for the slow and
 fast corners, the netlist, the SDC of each mode, a copy of the routed database and the GDS, each timing model in a
-session with its corner alone loaded. The abstract and the two timing models in views/ are rec-11's, written by its
-``make handoff``; release 1.0.1's are at d3fd5ed. Release 1.0's views were read back into a small top in OpenROAD
+session with its corner alone loaded. The abstract and the two timing models in views/ are rec-14's, written by its
+``make handoff-views``; release 1.0.1's are at d3fd5ed. Release 1.0's views were read back into a small top in OpenROAD
 and OpenSTA, where the model's port arcs and clock latencies agreed with the block's own timing to 3 ps at both
-corners (readback-3); rec-11's have not been read back. The models carry none of the block's 5% derates, and in
+corners (readback-3); rec-14's have not been read back. The models carry none of the block's 5% derates, and in
 release 1.0's views pilot_ready's early clock to output read later in the model than in the block, so a chip hold
-check on that output was optimistic by up to 0.684 ns at the slow corner; that figure was not measured on rec-11.
+check on that output was optimistic by up to 0.684 ns at the slow corner; that figure was not measured on rec-14.
