@@ -31,11 +31,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 export SYNTH_HIERARCHICAL = 0
-# The four prefix adders are mapped as modules of their own and the netlist is then flattened (flow/flatten.tcl). In
-# the flat mapping ABC turned the adders' trees into ripple carries: at rec-11's synthesis the accumulator's write_data
-# path ran through 28 AOI and OAI gates, 7.96 ns with ideal wires, and each adder mapped alone keeps a tree of about 11
-# gates (adder-2). The derotator's result paths gain 3.9 ns and write_data 5.6 ns of slack with ideal wires, for 0.1%
-# less cell area.
+# The four prefix adders are mapped as modules of their own and the netlist is then flattened (flow/flatten.tcl),
+# because a flat mapping lets ABC turn the adders' trees into ripple carries. Mapped alone, each adder keeps a tree of
+# about 11 gates.
 export SYNTH_KEEP_MODULES = prefix_adder$$sfn_echo.u_accumulator.u_adder_i prefix_adder$$sfn_echo.u_accumulator.u_adder_q \
   prefix_adder$$sfn_echo.u_accumulator.u_derotator.u_in_phase.u_adder \
   prefix_adder$$sfn_echo.u_accumulator.u_derotator.u_quadrature.u_adder

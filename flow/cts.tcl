@@ -21,9 +21,8 @@ foreach inst [memory_instances $memories] {
 # GATE CLONES
 # A gate whose registers spread over more than 100 um gets a clone for each part of them, found by halving the
 # group along its longer side. A part stops splitting once it is within 100 um or holds at most 16 registers, but
-# never while it spans more than 250 um or reaches across an SRAM. Sixteen bank control registers on both sides of
-# the lower accumulator bank row shared one clone in trial-1, and their leaf wire ran round the banks to 4.48 ns.
-# Each clone shares the gate's clock, enable and test enable and stands at the centre of its part, so that every
+# never while it spans more than 250 um or reaches across an SRAM, since a leaf wire round a bank row adds
+# nanoseconds. Each clone shares the gate's clock, enable and test enable and stands at the centre of its part, so that every
 # gated subtree stays local and shallow.
 set clone_macros {}
 foreach memory [memory_instances $memories] {
@@ -140,15 +139,14 @@ foreach clock {core_clk fe_clk hclk} {
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm X] connect $buffered
 }
-# Repeaters go in every 1000 um. At 400 um they lengthened the bank control gates' wide subtrees, whose registers
-# became the latest of the tree (tree-2, gK3).
+# Repeaters go in every 1000 um. Closer repeaters make the bank control gates' wide subtrees the latest of the tree.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 1000
 
 # CLOCK FANOUT
-# For a small tree the builder can join the root straight to its leaves: the root of fe_clk's 75 register sinks drove
-# 16 leaf buffers (rec-9, rec-10), against Liberty's limit of 8. The loads of such a buffer are sorted along the longer
-# side of their spread and split into parts of at most 8, each under a new buffer at its centre.
+# For a small tree such as fe_clk's the builder can join the root straight to more leaf buffers than Liberty's fanout
+# limit of 8. The loads of such a buffer are sorted along the longer side of their spread and split into parts of at
+# most 8, each under a new buffer at its centre.
 set fanout_limit 8
 set split 0
 foreach net [$block getNets] {
@@ -290,10 +288,9 @@ puts "clock leaves: $moved buffers moved to their sinks, $crossing nets still cr
 
 # REGISTERS ON BRANCH NETS ACROSS A MACRO
 # A register can hang on a branch net that runs round a bank to the leaf buffers beyond it, and its clock pin then
-# ends a detour (copy_round_shift[14] of rec-3). The ECO buffered such pins to clear the clock slew limit, and the new
-# route that this forced on the branch net made a leaf behind it 0.33 ns later (bist_read_data[96] launched at 3.18 ns
-# in signoff-8, against 2.85 ns on the routed wires before the ECO). Such registers get a leaf buffer of their own at
-# their centre, so that the ECO has no branch net to change.
+# ends a detour. A buffer that the ECO adds there for the clock slew limit reroutes the branch and delays the leaves
+# behind it by about 0.3 ns. Such registers get a leaf buffer of their own at their centre, so that the ECO has no
+# branch net to change.
 proc across_macro {iterm driver_x driver_y macros} {
   lassign [$iterm getAvgXY] - x y
   foreach box $macros {
@@ -357,7 +354,7 @@ puts "clock leaves: [llength $branch_registers] branch nets gave their registers
 
 # SKEW TRIM
 # The tree builder balances the gated subtrees against the free registers only coarsely, and a few groups come out
-# well ahead of the rest (the bist_sel registers 0.29 ns ahead of the mean on trial-1's placement). Every subtree
+# well ahead of the rest (up to 0.3 ns ahead of the mean). Every subtree
 # whose registers all arrive more than 0.35 ns ahead of the late end of the tree, and whose latest register can take
 # one more stage, gets a buffer in front of it, one stage a round. The late end is the 99.9th percentile, so that a
 # handful of late registers does not set it.

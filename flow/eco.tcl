@@ -10,9 +10,8 @@ read_constraints
 # The test controls stay free, so that shift paths get hold repair in the functional clocks.
 unset_case_analysis [get_ports {test_mode scan_en}]
 # The memory-test inputs of the banks are repaired for hold against 0.15 ns of uncertainty at their clock pins
-# instead of 0.05 ns. rec-11's second round repaired them to +0.05 ns with its 0.05 ns margin, and sign-off read
-# -0.028 ns at the fast corner on its reroute (A_BIST_BM of accumulator bank 2, behind the memory-test clock's delay
-# stages). This holds for the repair only; sign-off times these pins with the specification's uncertainty.
+# instead of 0.05 ns, because the reroute after the repair can take more than the hold margin from pins behind the
+# memory-test clock's delay stages. Sign-off times these pins with the specification's uncertainty.
 set_clock_uncertainty -hold 0.15 [get_pins -hierarchical */A_BIST_CLK]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 source $::env(SFN_ROOT)/flow/routing.tcl
@@ -57,9 +56,8 @@ read_parasitics
 report_slack "routed"
 
 # SKEW TRIM
-# The routed wires spread the register tree's ends again (rec-8a: 2.191 to 2.660 ns at the slow corner, with 8 of
-# 11,111 registers below 2.21 ns, behind the lane product gates and the read gate of residual bank 0). As in the tree
-# stage, every subtree whose registers all arrive more than 0.42 ns ahead of the latest register, and whose latest
+# The routed wires spread the register tree's ends again, chiefly behind the lane product gates and the read gates
+# of the residual banks. As in the tree stage, every subtree whose registers all arrive more than 0.42 ns ahead of the latest register, and whose latest
 # register can take one more stage, gets a buffer in front of it, one stage a round. The 0.03 ns below the skew aim of
 # 0.45 ns is left for the difference between this extraction and sign-off's. Nets under the trunk rule keep their
 # wires, so a subtree that hangs from the trunk is padded at its branches instead.
@@ -273,7 +271,7 @@ if {$clock_changes} {
 }
 
 # The banks of one role lead their own read registers by different amounts, since those registers sit behind
-# different gate clones (trial-1: residual banks 0.501 to 0.699 ns). The role's delay chain is therefore trimmed, one
+# different gate clones. The role's delay chain is therefore trimmed, one
 # stage at a time on the routed wires, until its shortest bank reaches the role's target, and a role whose shortest
 # bank is over the band gains stages ahead of its driver. The banks that then lead by more than the band get stages
 # ahead of their own leaf, one per pass.
@@ -416,12 +414,11 @@ repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffer_removal
 report_slack "setup repair"
 
 # REBUFFER ROWS
-# The setup repair strings rebuffer cells in rows of sg13g2_buf_1 with a few fF on each stage. rec-11's second round
-# left one of 25 on the derotator's quadrature result[2] (3.9 ns at sign-off, -1.275 ns) and its first round one of 9
-# on the accumulator's write_data[52] (1.0 ns, -0.524 ns). As in the repair stage, the cells that stand in such a row
-# are taken out, and the setup repair runs again, this time by sizing, pin swaps and cloning only, so that no new row
-# forms. The cells are taken out through the database: the resizer's buffer removal merges the two nets, and the
-# incremental global route stops on the merge (GRT-0703, eco3-1). Each net that took over a row gets a new name, so
+# The setup repair strings rebuffer cells in rows of sg13g2_buf_1 with a few fF on each stage, which cost nanoseconds
+# on the routed wires. As in the repair stage, the cells that stand in such a row are taken out, and the setup repair
+# runs again by sizing, pin swaps and cloning only, so that no new row forms. The cells are taken out through the
+# database, because the resizer's buffer removal merges the two nets and the incremental global route then stops
+# (GRT-0703). Each net that took over a row gets a new name, so
 # that the extraction, which still holds the net's old and shorter wire under the old name, no longer annotates it and
 # the net is estimated from its placement.
 proc is_rebuffer {inst} {
@@ -465,9 +462,8 @@ proc rebuffer_rows {} {
     if {![is_rebuffer $inst]} {
       continue
     }
-    # Rows in scan_en's tree stay. Taking them out left 8,022 scan enable pins up to 1.05 ns late on the second
-    # repair's estimates, since that repair may not buffer (eco3-2, eco3-3); one such row of rec-11 hangs from a wire
-    # buffer of the repair and feeds 12,532 scan enable pins.
+    # Rows in scan_en's tree stay, because the second repair may not buffer and would leave thousands of scan
+    # enable pins late.
     if {[dict exists $scan_nets [[row_source $inst] getName]]} {
       continue
     }
@@ -534,8 +530,8 @@ if {[llength $chained]} {
   repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffer_removal -skip_buffering
   puts "rebuffer rows: [llength [rebuffer_rows]] cells in rows after the second setup repair"
 }
-# The round's hold repair read +0.021 ns at the fast corner and sign-off -0.085 ns after its reroute, on a path whose
-# capture clock runs round a bank (signoff-8), so the margin is 0.05 ns.
+# The hold margin is 0.05 ns, because the reroute after the repair can cost up to 0.1 ns on paths whose capture clock
+# runs round a bank.
 repair_timing -hold -hold_margin 0.05
 report_slack "repaired"
 

@@ -1,9 +1,8 @@
 source $::env(SFN_ROOT)/flow/load.tcl
 
 # LAST-MISS ROUND
-# The third routed round repairs only what the second round's extraction still shows under its margins: setup and
-# hold in the rounds' view, and drivers over their slew or capacitance limit. It runs none of the two rounds'
-# clock trims and row removal, so that the few nets it changes are the only ones rerouted.
+# This round repairs only what the second round's extraction still shows under the margins, and runs none of the
+# clock trims or row removal of the rounds before, so that only the few nets it changes are routed again.
 set round $::env(ECO_ROUND)
 read_db $build/$::env(ECO_FROM).odb
 
@@ -11,15 +10,15 @@ source $::env(SFN_ROOT)/flow/routing.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# The incremental global routes count the same room per layer as the rounds before.
+# LAYER ADJUSTMENTS
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.35
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-# The fill comes out and the incremental global route starts before the parasitics are read: the resizer stops on
-# parasitics read before a change to the database (EST-0104, eco5-5 and eco5-6).
+# Fill comes out and the incremental route starts before parasitics are read, because the resizer stops on
+# parasitics that were read before a change to the database (EST-0104).
 remove_fillers
 global_route -start_incremental
 set before [net_pins]
@@ -29,23 +28,17 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTED PARASITICS
-# As in the rounds before: the extraction scaled for each corner as sign-off scales it, and the placement estimate,
-# scaled by 1.25, for the nets that the repair changes. They are read before the constraints, so that each port
-# budget's reference register, the one nearest its clock's mean arrival (at_mean_arrival), is chosen on the routed
-# wires as sign-off chooses it. Read after the constraints, the choice fell on another core_clk register, and the
-# scan enables of three pilot FIFO entries read +0.009 ns where sign-off and this order read -0.03 ns (probe on
-# rec-14's second round). They are read once: read again after the repair, the extraction annotates the old wires of
-# nets whose pins the repair swapped or split (STA-1651), and the round's report then read -0.160 ns on a path that
-# its sizing had brought to +0.055 ns (eco5-3). The resizer's own commands, insert_buffer among them, estimate the
-# nets that they change.
+# Parasitics are read before the constraints, so that each port budget's reference register (at_mean_arrival) is
+# chosen on the routed wires, as sign-off chooses it. They are read only once, because a second read annotates the
+# old wires of nets whose pins the repair swapped or split (STA-1651). Nets changed by the repair are estimated.
 source $platform/setRC.tcl
 scale_wire_rc 1.25
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/${round}_extract_$corner.spef
 }
-# The constraints are read as read_constraints reads them (flow/load.tcl), with any warning an error, but without
-# its second setting of the platform's wire values, which would undo the scaling.
+# Constraints are read as read_constraints reads them, with any warning an error, but without its second setRC,
+# which would undo the scaling.
 set ::clock_tree_built 1
 utl::teeStringBegin
 set failed [catch {source $::env(SFN_ROOT)/constraints/func.sdc} message]
@@ -57,16 +50,13 @@ set warnings [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) STA-\d+\].*$} $l
 if {[llength $warnings]} {
   error "constraints: [llength $warnings] warnings while reading:\n[join $warnings \n]"
 }
-# The view is the rounds' own (flow/eco.tcl): the test controls free, and the memory-test pins of the banks repaired
-# for hold against 0.15 ns of uncertainty at their clock pins. Sign-off times those pins with the specification's
-# 0.05 ns. With scan_en free, its paths into the scan enables take the crossings' 8.68 ns bound as in shift: on
-# rec-14's second round, with its extraction read first, the three that sign-off failed in shift read -0.03 ns under
-# each mode's constraints, with the same reference registers (probe).
+# Same view as the rounds before (flow/eco.tcl). Test controls are free, so that scan_en is timed as in shift, and
+# the banks' memory-test pins get 0.15 ns of hold uncertainty against the 0.05 ns that sign-off applies.
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_clock_uncertainty -hold 0.15 [get_pins -hierarchical */A_BIST_CLK]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# The endpoints under each margin, counted and the worst named, before and after the repair.
+# ENDPOINTS UNDER MARGIN
 set setup_margin 0.05
 set hold_margin 0.05
 proc endpoints_under {delay margin} {
@@ -88,9 +78,8 @@ proc report_margins {label} {
 report_margins "routed"
 
 # REPAIR
-# Drivers over their slew or capacitance limit get a strong buffer beside them, as in the rounds before, ahead of the
-# timing repair. repair_design is not run here: after the sizing it stopped on a net whose global route no longer
-# reached the moved pin of its driver (RSZ-0074, eco5-2 on rec-14's first round).
+# Drivers over their slew or capacitance limit get an sg13g2_buf_8 beside them. repair_design is not used, because
+# it stops on nets whose global route no longer reaches a moved driver pin (RSZ-0074).
 proc electrical_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
@@ -127,13 +116,11 @@ dict for {net driver} [electrical_violators] {
   incr drive_buffers
 }
 puts "electrical: $drive_buffers drivers buffered"
-# Setup by sizing and pin swaps first, so that no new net forms; buffering only for what that leaves.
+# Sizing and pin swaps first, so that no new net forms
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
 report_margins "setup sizing"
-# Buffering follows for endpoints that the sizing leaves under the margin; the scan enable tree's stages are already
-# sg13g2_buf_16, so only buffering shortens its wires. The buffering move stopped the repair on a scan enable net
-# whose global route did not reach its pins (RSZ-0074, eco5-1 on rec-14's detailed route); such a stop is reported,
-# and the round goes on with what the repair had done.
+# Buffering can stop on a net whose global route misses its pins (RSZ-0074). The stop is reported and the round
+# goes on with what the repair has done.
 lassign [endpoints_under max $setup_margin] setup_left
 if {$setup_left} {
   if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal} message]} {
@@ -142,12 +129,9 @@ if {$setup_left} {
   report_margins "setup buffering"
 }
 # SCAN ENABLE REPEATERS
-# The scan enable tree's stages are sg13g2_buf_16 already, and the resizer could buffer none of its nets
-# (RSZ-0075 on every stage of the path, eco5-7). Each scan enable path under the margin therefore gets a repeater on
-# its longest wire, the stage input with the largest wire delay: an sg13g2_buf_16 midway between the wire's driver
-# and that input, driving the input alone. On rec-14's second round the three pilot FIFO entries that sign-off
-# failed in shift hang 0.16 ns of wire behind scan_enable_edge_2_0, whose 313 um branch up to scan_enable_edge_1_5
-# then comes back down 215 um to them (probe). Two passes at most, each on the resizer's estimates of the new nets.
+# The resizer does not buffer the scan enable tree, whose stages are already sg13g2_buf_16 (RSZ-0075). Each scan
+# enable path under the margin gets an sg13g2_buf_16 midway along its longest wire instead, driving that wire's
+# load pin alone. Two passes at most.
 proc scan_enable_paths {} {
   return [find_timing_paths -path_delay max -through [get_ports scan_en] -slack_max $::setup_margin \
     -group_path_count 1000 -endpoint_path_count 1]
@@ -193,8 +177,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 repair_timing -hold -hold_margin $hold_margin
-# An endpoint that the hold repair leaves under zero (RSZ-0064) gets a delay cell ahead of its pin, beside it, when
-# its setup slack exceeds 1 ns; one with less is left and named.
+# Hold endpoints that repair_timing leaves under zero (RSZ-0064) get a delay cell beside the pin if their setup
+# slack exceeds 1 ns. The others are reported.
 set delay_cells 0
 foreach end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_property $end endpoint]
@@ -215,7 +199,6 @@ puts "electrical: [dict size [electrical_violators]] nets over a limit after the
 report_margins "repaired"
 
 # ANTENNA DIODES
-# Sink pins that the round before left over the antenna ratio get a diode before routing, as in the rounds before.
 set previous_antennas $build/$::env(ECO_FROM)_antennas.rpt
 set report [open $previous_antennas]
 set sink ""
@@ -247,8 +230,8 @@ foreach sink [dict keys $diode_pins] {
 puts "antenna diodes: $diodes sink pins from [file tail $previous_antennas]"
 
 # PLACEMENT
-# Cells that the repair left as they were stay in place; new and resized cells are legalized around them, outside
-# the NWell keep-out beside every SRAM (flow/macros.tcl).
+# Unchanged cells are locked. New and resized cells are legalized around them, outside the NWell keep-out beside
+# every SRAM.
 set keep_out [nwell_keep_out]
 set locked {}
 set changed_cells 0
@@ -286,7 +269,7 @@ place_fill
 route_with_retries $route_arguments
 
 # ANTENNAS
-# As in the rounds before: the route is written before the antenna rounds, and stands if they stop on an error.
+# The route is written first, and stands if the antenna rounds stop on an error.
 write_db $build/${round}_eco.odb
 if {[catch {repair_routed_antennas ${round}_eco $route_arguments 3} message]} {
   puts "antennas: the antenna rounds stopped, and the route before them stands: $message"

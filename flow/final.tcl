@@ -13,8 +13,8 @@ if {![design_is_routed]} {
 }
 
 # NAMES
-# A cell name that starts with a digit is no Verilog identifier, and the netlist with such diodes did not parse in
-# sign-off (signoff-7). The antenna rounds now name their diodes with a prefix; any such cell left takes one here.
+# A cell name that starts with a digit is no Verilog identifier, and sign-off cannot parse a netlist with one. Any
+# such cell, a router diode among them, takes a prefix here.
 set renamed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^[0-9]} [$inst getName]]} {

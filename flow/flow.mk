@@ -116,10 +116,8 @@ $(SFN_BUILD)/5_2_route.odb: $(SFN_BUILD)/5_1_grt.odb $(SFN_BUILD)/inputs/detail_
 
 # The last misses on the routed wires are repaired by a scripted ECO, each round on the database before it:
 # extraction in a session of its own, then repair and routing of the changed nets only. The flow runs three rounds.
-# The first left one setup path (-0.159 ns), one SRAM data input's hold (-0.012 ns at the fast corner), 4 slew and 3
-# capacitance pins at sign-off (rec-4), since it repairs the nets that it changes on their estimates, and its own new
-# macro clock stages among them; the second repairs them on the first round's routed wires, and the third below what
-# the second leaves.
+# The first repairs the nets that it changes, its own macro clock stages among them, on their estimates only. The
+# second repairs them again on the first round's routed wires, and the third repairs what the second leaves.
 $(SFN_BUILD)/5_3_extract_slow.spef $(SFN_BUILD)/5_3_extract_fast.spef &: $(SFN_BUILD)/5_2_route.odb $(SFN_BUILD)/inputs/extract.sha
 	ECO_ROUND=5_3 ECO_FROM=5_2_route $(STAGE_TIME) $(OPENROAD) -log $(SFN_BUILD)/5_3_extract.log $(SFN_ROOT)/flow/extract.tcl
 

@@ -136,8 +136,8 @@ if {$far_loads} {
 
 # BIST INPUTS
 # The memory test inputs come from the south edge, and the accumulator banks' pins face the channel, so their wires
-# reach the pins only round a bank: up to 2.2 mm, and 1.0 ns of slew at the slow corner against the banks' 0.595 ns
-# (signoff-8). Each of those pins gets a buffer beside it in the channel, and the long wire then ends on a buffer
+# reach the pins only round a bank: up to 2.2 mm, and about 1.0 ns of slew at the slow corner against the banks'
+# 0.595 ns limit. Each of those pins gets a buffer beside it in the channel, and the long wire then ends on a buffer
 # input, whose limit is 2.5 ns. Banks 0 and 2, and 1 and 3, face each other across the channel.
 set accumulator_banks [dict get [find_memories] accumulator]
 set channel [lindex [[$block findRegion accumulator_channel] getBoundaries] 0]
@@ -150,8 +150,8 @@ foreach {bank facing} {0 2 1 3 2 0 3 1} {
     if {![string match A_BIST_* $name] || $name eq "A_BIST_CLK" || ![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
       continue
     }
-    # The buffer stands inside the channel's fence, whose ends are set back from the banks' sides (rec-4 stopped on
-    # a buffer beyond the east end, DPL-0017).
+    # The buffer stands inside the channel's fence, whose ends are set back from the banks' sides, since the
+    # legalizer cannot place a fenced cell beyond them (DPL-0017).
     lassign [$pin getAvgXY] - x y
     set x [expr {min(max($x, [$channel xMin] + 2 * $micron), [$channel xMax] - 10 * $micron)}]
     set y [expr {min(max($y + 4 * $toward * $micron, [$channel yMin] + $micron), [$channel yMax] - 6 * $micron)}]

@@ -71,9 +71,9 @@ proc reroute_moved {} {
 repair_design -slew_margin 10 -cap_margin 10
 reroute_moved
 report_slack "design repaired"
-# The setup repair here sizes, swaps pins and clones, but inserts no buffers. In rec-13 it strung a row of more than 20
-# sg13g2_buf_1 rebuffer cells into a correlator lane's sum path and read +0.011 ns; legalized and routed again, the
-# stage read -2.657 ns there, about 3 ns of the row. The repair stage before this one has buffered the long wires.
+# The setup repair here sizes, swaps pins and clones, but inserts no buffers, because its rebuffer rows of
+# sg13g2_buf_1 read met on estimates and cost nanoseconds once legalized and routed. The repair stage before this one
+# has buffered the long wires.
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffering
 reroute_moved
 report_slack "setup repaired"
@@ -83,9 +83,8 @@ report_slack "hold repaired"
 
 # ANTENNAS
 # Diodes go in beside the gates of each net over the ratio, with a margin of 30%, and their nets are routed again, in
-# one round; further rounds add jumpers only. The router legalizes its own diodes, and in rec-13 its second round could
-# not place five of them (DPL-0036), on nets of the accumulator's channel, whose group admits a diode only inside
-# it. Nets that jumpers leave over the ratio get their diodes in the detailed routing stage, which places them in the
+# one round; further rounds add jumpers only, because the router's own legalizer cannot place a diode for a net of the
+# accumulator's channel, whose group admits it only inside (DPL-0036). Nets that jumpers leave over the ratio get their diodes in the detailed routing stage, which places them in the
 # channel's group (flow/routing.tcl).
 repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
 repair_antennas sg13g2_antennanp -iterations 4 -ratio_margin 30 -jumper_only

@@ -230,7 +230,7 @@ proc join_channel {} {
       if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] - $reach &&
           $y < [$boundary yMax] + $reach} {
         # The legalizer cannot place a group cell that stands across the fence's edge where no row lies beyond it
-        # (DPL-0017 on a placement buffer at the channel's top edge, rec-11), so the cell moves inside first.
+        # (DPL-0017), so the cell moves inside first.
         set master [$inst getMaster]
         set inside_x [expr {min(max([$box xMin], [$boundary xMin]), [$boundary xMax] - [$master getWidth])}]
         set inside_y [expr {min(max([$box yMin], [$boundary yMin]), [$boundary yMax] - [$master getHeight])}]

@@ -1,11 +1,9 @@
 source $::env(SFN_ROOT)/flow/load.tcl
 
 # RECONNECT
-# The detailed router can leave a net open without reporting it: after the third ECO round the extraction of the
-# routed database found five core_clk trunk nets under the trunk rule in two or three pieces each (clknet_0_core_clk
-# no longer reached its driver's pin), where the second round's were whole, and the router had ended with 0
-# violations and no open pin (rec-14). Each net that flow/open_nets.py finds open in the round's extraction loses its
-# wires, gets a new global route and is routed again, as the routed stages do after open pins (flow/routing.tcl).
+# The detailed router can end with a net in pieces and report no violation or open pin, which has been seen on
+# core_clk trunk nets under the trunk rule. Each net that flow/open_nets.py finds open in the extraction loses its
+# wires and is routed again.
 set round $::env(ECO_ROUND)
 read_db $build/$::env(ECO_FROM).odb
 set ::clock_tree_built 1

@@ -126,10 +126,8 @@ proc join_channel_edge {region} {
 }
 
 # ROUTE WITH RETRIES
-# A short between two signal nets can outlast every pass of the detailed router: after the first ECO round's diodes,
-# two nets on TopMetal1 over the lower accumulator bank row kept their shorts from the 6th to the 20th pass, at up to
-# 12 minutes a pass (rec-8a). Every other route of rec-7, trial-1 and rec-8a had ended by its 11th pass. These routes
-# therefore stop after 15 passes, and nets still named in the router's report lose their wires and get new global
+# A short between two signal nets can outlast every pass of the detailed router, at up to 12 minutes a pass, while a
+# route without one ends by its 11th pass. These routes therefore stop after 15 passes, and nets still named in the router's report lose their wires and get new global
 # routes, and the router runs again, twice at most.
 proc violation_nets {report} {
   set block [ord::get_db_block]
@@ -174,11 +172,10 @@ proc route_with_retries {route_arguments} {
 }
 
 # OPEN PINS
-# The second ECO round of rec-8c stopped twice with open pins on three clock trunk nets that the round had not
-# changed (DRT-0206), and rec-9's on four. The router writes its wires to the database before it stops, so the nets
-# under a non-default rule then lose their wires and get new global routes, and the router runs once more. In rec-9
-# that route kept a short on one trunk net through two more routes. A second stop, like a second retry of the
-# violations, therefore takes the nets off their rule, so that they route at the default width and spacing.
+# An ECO route can stop with open pins on clock trunk nets that the round did not change (DRT-0206). The router
+# writes its wires to the database before it stops, so the nets under a non-default rule then lose their wires and
+# get new global routes, and the router runs once more. A second stop, like a second retry of the violations, takes
+# the nets off their rule, because a trunk net can keep a short under it through further routes.
 proc drop_rules {nets} {
   set dropped {}
   foreach net $nets {
@@ -239,10 +236,10 @@ proc repair_routed_antennas {stage route_arguments rounds} {
     remove_fillers
     # Each sink pin over the ratio gets a diode at its cell, placed here rather than by the router's antenna repair:
     # a diode on a channel net must stand in the channel, which admits only its group, and the repair's own
-    # legalizer cannot reach past the banks on either side (DPL-0036, rec-1 and rec-2). Diodes that land in the
+    # legalizer cannot reach past the banks on either side (DPL-0036). Diodes that land in the
     # channel or on its edge join its group, so that the legalizer may keep them there. Every net whose pins the
     # diodes or the legalizer moved loses its wires and gets new global routes, since the detailed router cannot
-    # reach a moved pin from the old guides (DRT-0206, rec-2).
+    # reach a moved pin from the old guides (DRT-0206).
     global_route -start_incremental
     set before [net_pins]
     insert_diodes $::build/${stage}_antennas_$round.rpt diode_${stage}_$round

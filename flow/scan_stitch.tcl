@@ -54,12 +54,11 @@ proc u_chain {flops band} {
 
 # COPY REGISTERS
 # The copy registers end the rounding logic, about 7 ns deep at the slow corner, and their only loads are the
-# residual banks' DIN pins in the south-east, a cycle of wire alone. Global placement drew them to the channel's east
-# end, up to 1360 um from their rounding logic, and that wire missed setup by 0.66 ns (cts-4). Each one stands beside
-# the gate that drives its D pin. A placement buffer between them moves along: left at the register's old place, it
-# kept a 171 fF wire on a weak rounding gate and -1.29 ns of setup on the extracted wires (signoff-6). They move before
-# the chains are stitched, since the stitch orders flops by place: moved after it, they left scan hops of up to
-# 1,150 um on the read and copy registers, and copy_round_shift[12] drove 741 fF into the worst setup path (signoff-8).
+# residual banks' DIN pins in the south-east, a cycle of wire alone. Global placement draws them towards the channel's
+# east end, over 1 mm from their rounding logic, which misses setup. Each one therefore stands beside the gate that
+# drives its D pin, and a placement buffer between them moves along, so that no long wire stays on a weak rounding
+# gate. They move before the chains are stitched, because the stitch orders flops by place and long scan hops on
+# these registers would load the worst setup paths.
 set moved 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_accumulator\.copy_data\\\[} [$inst getName]] || ![is_register $inst]} {
@@ -218,8 +217,8 @@ foreach chain $chains {
 }
 
 # SCAN ENABLE TREE
-# Left to design repair, the scan enable became a row of up to 25 sg13g2_buf_1 that reached some clock gates 19 ns
-# after the pin (rec-9), while in shift every crossing of scan_en between clock domains must arrive within the 8.68 ns
+# Design repair makes the scan enable a long row of sg13g2_buf_1 that reaches some clock gates many nanoseconds after
+# the pin, while in shift every crossing of scan_en between clock domains must arrive within the 8.68 ns
 # bound. Its pins are grouped by place, eight at most to a buffer, level by level up to the port buffer. The fe_clk
 # and hclk pins get a tree of their own, since scan_en launched at the core clock's later mean arrival reaches them
 # within that bound only by a short path.
@@ -327,8 +326,7 @@ foreach top [enable_tree $core_pins scan_enable_core 4 {sg13g2_buf_4 sg13g2_buf_
   $top connect $enable_net
 }
 
-# The edge tree's budget is about 1.5 ns from the port (rec-10-eco1 missed it by 0.054 ns on the report FIFO), so
-# its buffers are one size up and its top hangs from a root of its own beside the port buffer, off the core tree's
+# The edge tree's budget is about 1.5 ns from the port, with little to spare at the report FIFO, so its buffers are one size up and its top hangs from a root of its own beside the port buffer, off the core tree's
 # long net.
 set edge_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] scan_enable_edge_root]
 set enable_driver [$enable_net getFirstOutput]
