@@ -12,7 +12,8 @@ d3fd5ed) changes only the flow. Its run of record rec-7 rebuilt the same layout 
 signoff-12 gave the same figures, so the notes hold for 1.0.1 as they stand.
 
 Main has since changed the RTL and the constraints (README, faults of the released commits). Its hand-off views in
-views/ come from rec-14, main's layout at 8153b3b (runs/routing.rst), whose sign-off passes (signoff-16). The
+views/ come from rec-14, main's layout at 8153b3b (runs/routing.rst). rec-15, one ``make signoff`` of main at
+5ae3104, rebuilt the same layout and the same views, and its sign-off passes (signoff-17). The
 sections Clocks (insertion and skew), Resets, Port budgets (hresetn and scan_en), Timing exceptions and Hand-off
 views give main's constraints with the figures of rec-11, one ``make signoff`` of main at 0274b5e, whose sign-off
 (signoff-13) ended SIGNOFF FAIL on setup, hold and one capacitance pin (README); they were not measured again on

@@ -720,7 +720,9 @@ that shift paths get hold repair in the functional clocks:
   the lead band, then slew, load, setup and hold are repaired. Cells that the repair left as they were stay in
   place; only nets whose pins changed lose their wires and are routed again. Two such rounds run, and a third on the
   second's extraction repairs only setup and hold below 0.05 ns, with scan enable timed against shift's clock
-  uncertainty, and leaves the clock trees and the rebuffer rows as they are.
+  uncertainty, and leaves the clock trees and the rebuffer rows as they are. The third round's routed wires are
+  extracted once more, and every net whose wires leave its pins in more than one piece is routed again, because the
+  router can leave such a net without reporting it.
 
 Fill (sg13g2_fill_2 and sg13g2_fill_1, no decap cells) goes in before detailed routing and is connected to the
 supplies. After each detailed route, nets that the final wires still put over the antenna ratio get diodes, in

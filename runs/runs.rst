@@ -1326,3 +1326,34 @@ routing, parasitics are the flow's estimates from placement or global routes; th
      -
      -
      - signoff.rst
+   * - rec-15
+     - run of record of main at 5ae3104: one ``make signoff`` on a clean clone, 4 h 23 min; every stage equals
+       rec-14's, the same five open trunk nets routed again by the reconnect stage; ``make`` exits with an error on
+       the clock report alone
+     - +0.001092 (signoff-17)
+     -
+     - +0.047795 (fast, signoff-17)
+     - 0
+     - 0 violations; 0 nets over the antenna ratio; 0 open nets
+     - 1,805,320 um2 of cells (signoff-17)
+     - routing.rst
+   * - signoff-17
+     - sign-off step of rec-15: SIGNOFF PASS, 30 passed (lock not applicable in the clone), in both modes at the
+       slow, typical and fast corners; workload power 57.1 mW; every figure equals signoff-16's
+     - +0.001092
+     -
+     - +0.047795
+     -
+     - 0
+     - 1,805,320 um2 of cells
+     - signoff.rst
+   * - own-15
+     - the project's own checks of rec-15: all pass and their spoiled inputs fail, except the clock report: macro
+       clock lead over its band at 3 banks (slow, up to 1.022 ns) and 8 banks (fast, up to 0.504 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
